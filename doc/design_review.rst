@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. The review worked
+concrete cases through the plan cycle by cycle, recomputed its budgets, and kept only faults that a
+failing case could show. A second review of the revised plan found four more cases (R2-1 to R2-4).
+The fixes below are part of the specification, and each row names the testbench run or flow run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Row 4 (bank 0) leaves the ready queue in the cycle its bank read is due, but dispatch,
+       deciding one cycle earlier, has given that read slot to L(8,5). The solve read wins and row 8
+       is written with p(4) - L(8,5) x(5).
+     - serious
+     - The queue output is registered, and the solve lane announces its bank in S0, one cycle before
+       its read, so that dispatch leaves the bank free. The readiness path becomes 11 cycles against
+       the limit of 12.
+     - Bench runs bank_conflict and workload, RTL assertion that a bank never gets two reads in one
+       cycle
+   * - DR-2
+     - A window of two words per walker holds about nine candidates. A word stays until its last
+       slot leaves, and one busy bank then stops its walker. The dispatch model gave 1.9 to 2.45
+       updates a cycle against the goal of 2.6.
+     - serious
+     - The window is counted in valid slots, 16 per walker, and slots leave one at a time. A walker
+       reads the next column's entry while the current column streams.
+     - Model throughput on the workload tile (at least 2,800) in the runs record, bench run workload
+   * - DR-3
+     - Column 5 in slot 3 has only L(9,5). While L(9,5) reads slot 3 in D1, the slot is freed and
+       solve lane 1 writes x(7) into it, and the bypass gives row 9 the product L(9,5) x(7).
+     - serious
+     - A registered release bit frees a slot one cycle after its walk has ended and its last nonzero
+       has left D1.
+     - Bench run single_columns, RTL assertion that no slot is written while a lane reads it
+   * - DR-4
+     - Choosing the lane count whose size is nearest 48,000 cells would pick three lanes if four
+       gave 51,000 cells, and three lanes need about 90% occupancy for 2.6 updates a cycle. Below
+       45,250 cells it would pick five, although a fifth lane gets no update with four banks.
+     - serious
+     - LANES is set to 4 on throughput grounds, and the planned size follows the measured count.
+     - First synthesis cell table in the runs record, model throughput at 3, 4 and 5 lanes in the
+       runs record
+   * - DR-5
+     - With ``sol_tready`` registered before use, the output register advances on the previous
+       cycle's ready, so a rising ready repeats a beat and a falling ready loses one.
+     - serious
+     - ``sol_tready`` drives the output register's load enable directly, and a registered copy
+       drives the skid and stall logic.
+     - Bench run backpressure, with ``sol_tready`` toggling every cycle in one stretch
+   * - DR-6
+     - After a core reset in mid-load, with the producer holding its beat, the loader reads column
+       slots as a header and solves unwritten rows or takes the rest of the tile as a new one. A cut
+       solution packet never gets ``sol_tlast``.
+     - serious
+     - ``mat_tuser`` marks the header, and the loader skips beats to the next header after a core
+       reset or a rejected tile. Early or late ``mat_tlast`` is malformed. STATUS.CORE_RESET_SEEN
+       records a cut packet.
+     - Bench runs core_reset and malformed
+   * - DR-7
+     - With toggle events, a fabric reset alone returns the toggle to 0 after one event and the core
+       runs the event again, and a core reset alone does the same by clearing its last-seen flop. A
+       core-in-reset bit sent as a snapshot is never acknowledged during the reset.
+     - serious
+     - Events are level request and acknowledge pairs, and a request is raised only while the
+       acknowledge is low. CORE_IN_RESET is a synchronized copy of the core reset, and reads return
+       the latest snapshot without waiting.
+     - Bench runs core_reset and fabric_reset
+   * - DR-8
+     - ``core_rst_n`` falls 0.3 ns into a cycle with ``mat_tvalid`` high. A synchronously reset
+       ``mat_tready`` lets one to three beats into logic in reset, and ``sol_tvalid`` likewise
+       presents beats.
+     - serious
+     - The reset synchronizers assert at once and clear ``mat_tready`` and ``sol_tvalid``
+       asynchronously, and those flops stay off the chains. The AHB part of this fix was replaced by
+       R2-3.
+     - Bench runs core_reset and fabric_reset, four-state reset simulation
+   * - DR-9
+     - A 256x128 memory (84 um) stacked with a column table (42 um) in the west needs 126 um, which
+       leaves 6 um in a 132 um core and does not fit the 124 um core of 5,800 um2 of cells.
+     - serious
+     - The column tables move to the north edge in the north-east, beside the ready queue and solve
+       lanes that read them. The outline is derived after LANES is set, with scan flops in.
+     - Trial floorplan and placement run in the runs record, floorplan check in CI
+   * - DR-10
+     - Row 4 has L(4,0) to L(4,3), all in bank 0, and rows 0 to 3 are ready. Holding the row for the
+       whole D0 to D6 flight spaces its updates eight cycles apart, which cut the model from 2.36 to
+       1.90 updates a cycle with a word window.
+     - moderate
+     - Results are forwarded from D6 and W7 into D2, and a row is held only while an update to it is
+       in D1 to D3. Same-row updates then run four cycles apart.
+     - Bench run star
+   * - DR-11
+     - A header of 0 rows and 0 nonzeros with ``mat_tlast`` produces no solution beat, and the
+       no-progress check needs unsolved rows, so ``mat_tready`` stays low until a core reset.
+     - moderate
+     - Zero rows is malformed (ROWS_ZERO), and each tile ends with one beat carrying ``sol_tlast``.
+     - Bench run malformed, empty tile included
+   * - DR-12
+     - With a cell limit of 96,000, the size check accepts up to 144,000 synthesized cells, three
+       times the estimate.
+     - moderate
+     - None to the locked limit, which is a ceiling against runaway synthesis because settings alone
+       move the count by about half. The count is tracked against 48,000 and the planned size is
+       corrected to it.
+     - First synthesis cell table in the runs record, README targets table
+   * - R2-1
+     - Because columns needed only increasing order, a host could omit empty columns, and tile B's
+       missing column 5 would use the start and length left by tile A.
+     - serious
+     - Each column from 0 to rows - 1 has a column slot, length 0 allowed, and a gap is
+       COLUMN_ORDER.
+     - Bench run diagonal, a full tile followed by a diagonal-only tile
+   * - R2-2
+     - Row 1 is sent with in-degree 0 although L(1,0) exists. Both rows solve at once, the
+       ``sol_tlast`` beat leaves, and the late update of row 1 lands after the next tile's row
+       records.
+     - serious
+     - The final beat waits until all rows are solved and the pipeline is empty, which keeps the
+       underflow in its own tile.
+     - Bench run malformed, a tile with an in-degree too low followed by a good tile
+   * - R2-3
+     - The register logic stays in reset for two ``hclk`` edges after ``hresetn`` rises. A write in
+       the first cycle after release, with HREADY driven high by another slave, is lost but answered
+       OKAY.
+     - serious
+     - The address-phase capture flops and ``ahb_hreadyout`` have no reset, and ``ahb_hreadyout`` is
+       high while no data phase is pending. A transfer captured while the register logic is in reset
+       is held with ``ahb_hreadyout`` low and served after release.
+     - Bench run fabric_reset, with HREADY driven apart from HREADYOUT and a write in the first
+       cycle after release
+   * - R2-4
+     - A core reset during an abort handshake clears the core's request synchronizer and
+       acknowledge, so the request still high in ``hclk`` is seen again after release and aborts a
+       new tile.
+     - serious
+     - The core's request synchronizer and acknowledge flop are not reset, and an event is
+       suppressed while the core is in reset.
+     - Bench run core_reset, with a core reset at each step of an abort handshake and a tile that
+       must complete
+
+Later work that changes the architecture is reviewed in the same way before it is designed, and its
+findings are added to this table.

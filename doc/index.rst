@@ -1,0 +1,10 @@
+Kielder-SpTRSV
+==============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,842 @@
+Kielder-SpTRSV specification
+============================
+
+Kielder-SpTRSV solves Lx = b on one lower-triangular tile of an incomplete-factorization
+preconditioner. A tile has up to 512 rows and 2,048 off-diagonal nonzeros. The engine is one flat
+block, ``kielder_sptrsv``, hardened on ASAP7 for an 800 MHz core clock, with nine SRAM macros and a
+32-bit AHB-Lite control port on a 400 MHz fabric clock.
+
+The solve uses the column-scaled form, in which each solved value scales one column of L and the
+scaled column is subtracted from the partial sums. This is the column-scaling decomposition of
+"Towards An Approach to Identify Divergences in Hardware Designs for HPC Workloads", section
+"Decomposing the Algorithms to Primitive Blocks", built on the AXPY operation defined in its section
+"Tools for Hardware Design". Once row j is solved, each nonzero L(i,j) of column j updates row i::
+
+    p(i) = p(i) - L(i,j) x(j)
+    d(i) = d(i) - 1
+
+The partial sum p(i) starts as b(i), and the in-degree d(i) starts as the number of off-diagonal
+nonzeros in row i. A row whose in-degree reaches zero is ready, and its solution is x(i) = p(i)
+r(i), where r(i) is the BF16 reciprocal of the diagonal supplied with the tile. Without level
+barriers, rows of many levels are in flight at once.
+
+
+Operation
+---------
+
+A tile is processed in two phases that never overlap.
+
+In the load phase the loader accepts the tile on the matrix stream. A header beat, marked by
+``mat_tuser``, gives the row count and the nonzero count. Row records follow in row order, and then
+the columns in increasing column order, each opened by a column header. The loader writes the
+row-state banks, the column tables and the nonzero memories, and passes each row whose in-degree is
+zero to the ready path. It takes a header only while ``CTRL.ENABLE`` is set.
+
+The solve phase starts in cycle S, the cycle after the loader's last memory write of the tile. Ready
+rows are solved by the two solve lanes, the columns of solved rows are walked by the two walkers,
+and the update lanes apply the updates, which make further rows ready. Each solved row leaves on the
+solution stream as a (row, x) pair, four pairs a beat. ``mat_tready`` stays low during the solve, so
+the next tile waits.
+
+The core steps through the phases IDLE, LOAD, SOLVE and FINISH. SOLVE ends in the cycle in which the
+final beat is queued for output, and FINISH lasts until that beat is accepted. Each tile, a rejected
+one included, ends with one beat carrying ``sol_tlast``. The port formats, the register map and the
+error codes are given in the interface description.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 42 14
+
+   * - Unit
+     - Module
+     - Function
+     - Estimate (cells)
+   * - Update lanes
+     - ``update_lane`` x LANES
+     - Read row state through the crossbar, one fused multiply-subtract and one in-degree decrement
+       a cycle, write back, report rows that reach zero
+     - 22,000
+   * - Column register file
+     - ``col_regfile``
+     - 16 entries of solved value, walk pointer and end pointer in flops, LANES + 2 read and 4 write
+       ports
+     - 9,500
+   * - Solve lanes
+     - ``solve_lane`` x 2
+     - x(i) = p(i) r(i), column table lookup, register file write, pair to the output
+     - 5,000
+   * - Loader
+     - ``loader``
+     - Header and slot checks, writes of all memories, initial ready rows
+     - 3,000
+   * - Walkers, hazard unit and crossbar
+     - ``walker`` x 2, ``dispatch``
+     - Walk active columns, select nonzeros for the lanes, hold same-row updates, route each lane to
+       its bank
+     - 3,000
+   * - Ready logic
+     - ``ready_queue``
+     - Write-combining buffer, ready queue, unpacking, admission, progress and completion detection
+     - 2,500
+   * - Streams and registers
+     - ``axis_in``, ``axis_out``, ``ahb_regs``
+     - Input skid buffer, output packer and skid buffer, AHB-Lite registers, clock-domain crossings
+     - 2,500
+
+The estimates are those of the requirements. The first synthesis replaces them with a cell table by
+unit in the runs record, and if the total is then off 48,000 with LANES set, the planned size is
+corrected to the measured count. No function is cut and no logic is added to meet a size.
+
+The floating-point units are ``fp_fms`` (FP32 minus BF16 times FP32, one rounding) and ``fp_mul``
+(FP32 times BF16). Each takes its operands from the caller's registers in cycle c and holds its
+result in an output register in cycle c+3. SRAMs, clock gates and synchronizers sit behind the
+wrappers ``sram_1r1w_128x64``, ``sram_256x128``, ``sram_256x32``, ``clock_gate``, ``sync_bit`` and
+``reset_sync``.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` is a parameter with a legal range of 3 to 5, and it is set to 4. The choice rests on
+throughput, not on size. Three lanes need at least 683 issue cycles for 2,048 updates, which leaves
+104 of the 787 cycles allowed by the throughput goal for fill, drain, hazard holds and bank
+conflicts. With four row-state banks and at most one nonzero selected per bank, a fifth lane would
+never receive an update. The reference model is run at 3, 4 and 5 lanes, and its figures are
+recorded in the runs record.
+
+
+Pipeline
+--------
+
+All solve-core state is in the ``core_clk`` domain and runs on the gated clock ``gclk``. Cycle
+counts in this section are counts of enabled cycles, because a stalled cycle changes nothing. A
+register loaded at the end of cycle t shows its new value in cycle t+1.
+
+Dispatch and hazard hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each walker keeps a window of up to 16 pending nonzeros, each with its row, value and register file
+slot, in age order. The priority order lists the entries of walker 0 oldest first, followed by the
+entries of walker 1 oldest first. In each cycle t dispatch does the following.
+
+1. A candidate is held if a valid update to the same row is in stage D1, D2 or D3 of any lane.
+2. A bank is blocked if the S0 register of a solve lane holds a row of that bank. This is the solve
+   lane's announcement of its bank read in the next cycle.
+3. For each bank that is not blocked, the winner is the first candidate in priority order whose row
+   lies in that bank and that is not held.
+4. The winners are taken in increasing bank order, and the winner in position k, counted from 0,
+   goes to lane k for k below LANES. The others stay in the window.
+5. At the end of t the selected entries leave their windows, and register d1 of lane k is loaded
+   with the row, value, slot and bank.
+
+Because at most one nonzero per bank is selected in a cycle, two updates of one cycle cannot meet on
+one bank or one row. A held candidate does not block other rows of its bank. The selection depends
+only on the contents of the windows and pipeline registers, which makes the update order a function
+of the tile.
+
+Update lanes
+~~~~~~~~~~~~
+
+Row i lives in bank i mod 4 at word i/4, and lane k reaches the banks through the crossbar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Update lane k
+   * - D0
+     - Dispatch selects the nonzero and loads d1 with row, value, slot and bank.
+   * - D1
+     - Register file read of x(j) through lane read port k, with bypass of a same-cycle write. Bank
+       read address row/4 through the crossbar, sampled by the bank at the end of D1.
+   * - D2
+     - Bank read data through the crossbar and the forwarding mux into the operand register.
+   * - D3 to D5
+     - Fused multiply-subtract p - v x, rounded once in D5. In-degree check and decrement.
+   * - D6
+     - Write of {p, r, d} to the bank through the crossbar, landing at the end of D6. Ready event if
+       the in-degree went from 1 to 0.
+
+The forwarding mux of D2 chooses, highest priority first:
+
+1. the D6 register of the lane whose D6 writes the same bank and word in this cycle,
+2. the register W7 of the bank, when it is valid and holds the same word (W7 keeps the write that
+   landed on that bank at the end of the previous cycle),
+3. the bank read data.
+
+Updates to one row are applied in dispatch order. The hazard hold keeps two updates of one row at
+least four dispatch cycles apart, and each spacing is served by one source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Dispatch spacing (cycles)
+     - Source of the earlier update's result
+   * - 1 to 3
+     - Cannot occur (held)
+   * - 4
+     - D6 register of the earlier update, in the later update's D2
+   * - 5
+     - W7, because the earlier write lands on the edge that samples the later read
+   * - 6 or more
+     - Bank read data
+
+Because the bank is never asked to return a word that it writes on the same edge, the design does
+not depend on the macro's read-during-write behaviour.
+
+In D3 to D5 an in-degree of zero is an underflow. It records INDEGREE_UNDERFLOW, the in-degree stays
+zero, no ready event is raised, and the update is still applied to p. Each valid D6 register adds
+one to the UPDATES counter.
+
+Windows and walkers
+~~~~~~~~~~~~~~~~~~~
+
+The nonzeros of the tile are numbered in stream order. Nonzero k sits in nonzero word k/4, and word
+w sits in nonzero memory w mod 2. Two walkers that advance together therefore fall on different
+memories. Each walker keeps a current column (slot, walk pointer, end pointer), a next column (slot)
+and one word in flight. In each cycle t a walker does the following.
+
+1. Issue. If the current column is valid, the window count at the start of t plus the count of the
+   word in flight is at most 12, and the memory is granted, the walker reads word wa = ptr/4. When
+   both walkers ask for the same memory, walker 0 is granted. The slots of that word whose nonzero
+   index lies in [ptr, min(end, 4 wa + 4)) are valid. The new pointer min(end, 4 wa + 4) is written
+   to the register file through the walker's write port and kept as the current pointer. When it
+   equals the end pointer, the current column ends.
+2. Reload. If the next column is valid and the current one is invalid at the start of t or ends in
+   t, the next column becomes current, with its pointers read in t through the walker's read port.
+3. Pop. If the next column is invalid at the start of t or is consumed in t, the walker takes the
+   oldest entry of the allocation FIFO present at the start of t. When both walkers pop in one
+   cycle, walker 0 takes the older entry.
+4. Window update. At the end of t the entries selected by dispatch leave, the window is compacted in
+   order, and the valid slots of the word arriving in t are appended, lowest nonzero index first.
+
+With the issue limit of 12, the word in flight and one more word of four slots still fit, and a
+window holds at most 16 entries. The window is counted in valid slots rather than in words because a
+held slot would otherwise keep its whole word and stop that walker. Because the next column is
+loaded while the current one streams, a new column costs no cycle.
+
+Register file and slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The column register file has 16 entries of {x FP32, walk pointer 12 bits, end pointer 12 bits} in
+flops, with no latch, macro or timing exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Port
+     - Count
+     - Use
+   * - Lane read
+     - LANES
+     - x of slot d1.slot in D1
+   * - Walker read
+     - 2
+     - Walk pointer and end pointer on reload
+   * - Solve write
+     - 2
+     - x, walk pointer and end pointer of a newly allocated slot in S6
+   * - Walker write
+     - 2
+     - Advanced walk pointer on issue
+
+Each read port goes from a registered address to the consumer's register in one cycle, and a
+same-cycle write to the same entry is bypassed. Two write ports cannot meet on one entry, because a
+solve lane writes an entry only while it is free and a walker only while it is allocated. An entry
+is done when its stored walk pointer equals its stored end pointer.
+
+Each slot s has an allocation bit and a release bit. In cycle t, ref(s) is true when a window entry,
+a word in flight or a valid d1 register of any lane refers to s. At the end of t::
+
+    release(s) <= alloc(s) & ~release(s) & done(s) & ~ref(s)
+    alloc(s)   <= (alloc(s) & ~release(s)) | granted(s)
+
+A slot is therefore freed one cycle after its walk has ended and its last nonzero has left D1, and
+it can be granted again one cycle later. No lane reads a slot in the cycle in which a solve lane
+writes it. In S6 solve lane 0 takes the lowest free slot and solve lane 1 the next lowest, and the
+granted slots are pushed into the allocation FIFO at the end of the cycle, lane 0 first. Walkers
+take columns from that FIFO in allocation order.
+
+Ready path
+~~~~~~~~~~
+
+Ready events come from the lanes' D6 stages in lane order and, during the load, from the loader for
+rows with in-degree zero in row order, up to four a cycle. Queue entries hold four 16-bit row
+fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - z
+     - Combine. The held rows of the combining buffer (0 to 3) followed by the events of z form a
+       sequence. With four or more rows the first four go to the write register as a full entry and
+       the rest stay. With fewer, in SOLVE, with the queue empty and the write register empty, the
+       sequence goes to the write register as a partial entry. Otherwise the sequence stays in the
+       buffer.
+   * - z+1
+     - Queue write of the entry at the write pointer.
+   * - z+2
+     - Queue read, issued in SOLVE when the queue is not empty, no read is in flight, and the unpack
+       register will be empty after this cycle's hand-out.
+   * - z+3
+     - Read data into the unpack register, up to four rows with a valid mask.
+   * - z+4
+     - Hand-out. Solve lane 0 takes the first valid even row and solve lane 1 the first valid odd
+       row, each subject to admission. Rows handed out leave the unpack register.
+
+The queue cannot overflow. Since a partial entry is written only while the queue and the write
+register are empty, the queue holds at most one partial entry. Each row enters the ready path once a
+tile, because only the step from in-degree 1 to 0 raises an event. With one partial entry of at
+least one row, the other entries are full and hold at most 511 rows, which is at most 127 entries.
+The queue therefore holds at most 128 entries for 512 rows, which is its depth. A read needs a queue
+that is not empty and a write cannot find it full, which keeps reads off the entry being written.
+The lanes do not wait for the ready path.
+
+Solve lanes and admission
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Solve lane s takes the rows j with j mod 2 = s. It reads p and r from bank j mod 4 and the start and
+length of column j from column table s at word j/2. The stages advance in each enabled cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Solve lane s
+   * - S0
+     - Row held in S0, bank j mod 4 announced to dispatch.
+   * - S1
+     - Bank read of word j/4 and column table read of word j/2.
+   * - S2
+     - p, r, start and length registered at the end of S2.
+   * - S3 to S5
+     - x = p r, rounded once in S5.
+   * - S6
+     - If the length is not zero, a slot is allocated and {x, start, start + length} written. The
+       pair (j, x) goes to the packer in all cases.
+
+The announcement in S0 keeps dispatch off that bank in the same cycle, and the update read that
+would meet the solve read in S1 is not issued. The two solve lanes read different banks, because
+even rows lie in banks 0 and 2 and odd rows in banks 1 and 3.
+
+Admission makes sure that S6 always finds a free slot. In cycle t::
+
+    avail = (number of slots with alloc = 0) - R
+
+where R counts the rows in S0 to S6 of both lanes whose column length is not yet known (S0 to S2) or
+is not zero (S3 to S6). Lane 0 may take a row when avail is at least 1, and lane 1 when avail is at
+least 1 plus the row taken by lane 0. The solve lanes wait when no slot is free, but the walkers and
+update lanes do not depend on them, and the queue holds all ready rows, so a full register file
+cannot deadlock the engine.
+
+Readiness latency
+~~~~~~~~~~~~~~~~~
+
+The path from a row's in-degree reaching zero to its solved value being readable in the register
+file is limited to 12 cycles without contention. The design takes 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - z
+     - D6 of the last update, in-degree reaches zero, combine
+   * - z+1
+     - Queue write
+   * - z+2
+     - Queue read
+   * - z+3
+     - Read data into the unpack register
+   * - z+4
+     - Hand-out to the solve lane
+   * - z+5
+     - S0, bank announced
+   * - z+6
+     - S1, bank and column table read
+   * - z+7
+     - S2, operands registered
+   * - z+8 to z+10
+     - S3 to S5, multiply
+   * - z+11
+     - S6, register file write, x readable through the bypass
+
+Contention adds cycles in the combining buffer, when the queue is not empty, and in admission, when
+no slot is free.
+
+Packer and completion
+~~~~~~~~~~~~~~~~~~~~~
+
+The packer holds 0 to 4 pairs. At the end of each cycle the held pairs followed by the pairs of S6,
+lane 0 first, form a sequence. When it holds more than four pairs, the first four go to the output
+skid buffer as a beat without ``sol_tlast`` and the rest are held. Otherwise all are held.
+
+The pipeline is empty when all d1 to d6 registers, windows, walker registers and words in flight are
+invalid, the allocation FIFO is empty, no allocation bit is set, the combining buffer, write
+register, queue and unpack register are empty, no queue read is in flight, and all S0 to S6
+registers are invalid. In SOLVE, when the pipeline is empty, the held pairs (0 to 4) go out as the
+final beat with ``sol_tlast`` and the core enters FINISH. If rows are still unsolved at that point,
+NO_PROGRESS is recorded. Because completion waits for an empty pipeline, all updates of a tile land
+before its final beat, including the late updates of a tile with an in-degree that is too low.
+
+
+Tile format
+-----------
+
+The bit layout of the tile on the matrix stream is given in the interface description, section
+"Matrix stream". The loader stores it as follows, and bits not listed are not used.
+
+Row i is stored in row-state bank i mod 4 at word i/4.
+
+======== ===============================================
+Bits     Row-state word
+======== ===============================================
+[31:0]   p(i), FP32, loaded as b(i) [47:32]  r(i), BF16 [56:48]  d(i), in-degree [63:57]  zero
+======== ===============================================
+
+Nonzero k of the tile, counted from 0 in stream order, is stored in nonzero word w = k/4 at lane m =
+k mod 4. Word w sits in nonzero memory w mod 2 at address w/2.
+
+================== ===============================================
+Bits               Nonzero word, lane m
+================== ===============================================
+[32m+15:32m]       L(i,j), BF16 [32m+24:32m+16]    row i
+================== ===============================================
+
+Column j is stored in column table j mod 2 at address j/2. The start is the stream index of the
+column's first nonzero, and the column's nonzeros occupy indices start to start + length - 1.
+
+======== ===============================================
+Bits     Column table word
+======== ===============================================
+[15:0]   start [31:16]  length
+======== ===============================================
+
+A ready queue entry holds four row fields, field m at [16m+15:16m].
+
+======== ===============================================
+Bits     Row field
+======== ===============================================
+[8:0]    row [15]     valid
+======== ===============================================
+
+
+Numerics
+--------
+
+FP32 and BF16 follow the IEEE 754 formats, with round to nearest even once per operation.
+
+- An input with exponent 0, a subnormal included, is a zero of its sign.
+- Any NaN input, infinity times zero, and infinity minus infinity give the one quiet NaN 0x7FC00000.
+- ``fms(p, v, x)`` is p - v x with v in BF16 and p and x in FP32. The product is exact, and the
+  difference is rounded once. Infinite operands give the IEEE result.
+- An exact zero difference of nonzero values is +0. When p and the product are both zero, the result
+  is p + (-(v x)) with IEEE signs, which is -0 only when p is -0 and the product is +0. A nonzero p
+  with a zero product gives p.
+- ``mul(p, r)`` is p r with r in BF16. The sign is the exclusive or of the signs, and zero times a
+  finite value is a zero of that sign.
+- The exact value is rounded to a 24-bit significand with unbounded exponent. A rounded magnitude of
+  2^128 or more then becomes infinity of its sign, and one below 2^-126 becomes zero of its sign.
+
+The reference model and the RTL agree bit for bit.
+
+
+Stall and skid
+--------------
+
+Back-pressure on the solution stream stalls the whole solve pipeline. ``sol_tready`` drives the load
+enable of the output register directly, which loads when it holds no valid beat or ``sol_tready`` is
+high. This is the one port input that does not land straight on a register, because a beat must
+advance on the edge that accepts it. A registered copy of ``sol_tready`` controls the output skid
+buffer.
+
+The output skid buffer holds two entries (figure to be confirmed from the RTL) behind the output
+register. When the free entries can no longer cover the beats that may still be pushed before a
+freeze takes effect, a registered stall is raised. While it is high the clock gates of the
+solve-pipeline units are disabled, SRAM clocks included. A frozen SRAM keeps its read data, and a
+frozen cycle changes no state, so the solve resumes in the state it left and the solution stream is
+the same as without back-pressure. With ``sol_tready`` held high no stall occurs. No stall can occur
+during the load, because the output buffer is empty until the tile's first beat.
+
+The input side has its own skid buffer, which lets ``mat_tready`` come from a register. Gaps in
+``mat_tvalid`` delay the load but do not change the state with which the solve starts.
+
+
+Error detection
+---------------
+
+The loader checks the header, the side-band signals of each beat and each column slot. The lanes
+check the in-degree in D3 to D5, and the completion logic detects a solve that stops with rows
+unsolved. An abort event from the registers ends a tile on request. The codes, their conditions and
+the order in which faults within one beat are recorded are listed in the interface description,
+section "Error codes".
+
+The first error since the last CLEAR_ERROR event or core reset is kept in the ERROR register, and
+later errors do not change it. A load error rejects the tile. The loader stops writing the memories,
+drops beats up to and including the one with ``mat_tlast``, and then the engine emits one beat with
+``sol_tlast`` and all pair valid bits clear. When the error is LAST_EARLY, or is found on the beat
+with ``mat_tlast``, the tile has already ended and nothing more is dropped.
+
+In IDLE the loader takes only a beat with ``mat_tuser`` as a header and drops any other beat. After
+a rejected tile or a core reset a stream cut in mid-tile is therefore skipped up to the next header,
+and cannot be read as a new tile. A header that arrives inside a tile records HEADER_INSIDE, and the
+tile it opens is dropped with the rejected one up to the next ``mat_tlast``.
+
+INDEGREE_UNDERFLOW does not stop the solve, which runs to completion. Each row is solved once, but
+the solution values of such a tile are not specified, because a late update can write a row while a
+solve lane reads it. NO_PROGRESS ends the tile, and its final beat carries the pairs that the packer
+holds.
+
+An abort during the load rejects the tile with ABORTED and drains it to ``mat_tlast``. An abort in
+SOLVE clears the solve pipeline in one enabled cycle, returning the solve units to their reset state
+and dropping the packer's pairs, and the engine emits one beat with ``sol_tlast`` and all pair valid
+bits clear. Beats already in the output skid buffer are still sent. An abort that fires in a stalled
+cycle takes effect in the next enabled cycle. An abort in IDLE, in FINISH or during the drain of a
+rejected tile has no effect.
+
+
+Resets
+------
+
+``core_rst_n`` and ``hresetn`` are asynchronous and active low, and each has a ``reset_sync`` in its
+own domain. The synchronizer is two ``DFFASRHQNx1_ASAP7_75t_R`` flops that assert at once and
+release after two edges of their clock. Its output clears asynchronously the core port flops that
+accept or present a transfer, ``mat_tready`` and ``sol_tvalid``, so that no stream transfer
+completes from the asserting edge on. All other logic uses a synchronous reset from the synchronizer
+output. In the solve units it is combined with the abort flush.
+
+The core reset clears the stall register, which keeps the gated clocks running while the reset is
+held, and the units on ``gclk`` see it.
+
+A core reset alone has the following outcome.
+
+- The loader and the solve are cleared, and ``mat_tready`` and ``sol_tvalid`` fall.
+- A solution packet in progress is cut without ``sol_tlast``, and beats in the output skid buffer
+  are lost.
+- The core values read through snapshots (BUSY, SOLVING, ERROR, TILE and the counters) return to
+  zero.
+- ``STATUS.CORE_IN_RESET`` is set while the reset lasts, and ``STATUS.CORE_RESET_SEEN`` is set and
+  stays set until software clears it or a fabric reset.
+- The registers of the ``hclk`` domain keep their values, ``CTRL.ENABLE`` included.
+- An event whose request reaches the core during the reset is dropped, and its handshake completes.
+- After release the loader drops beats up to the next header.
+
+A fabric reset alone has the following outcome.
+
+- The registers return to their reset values, and ``CTRL.ENABLE`` falls.
+- A tile in progress finishes, and no new header is taken until software sets ``CTRL.ENABLE`` again.
+- Pending event requests fall. An event whose request had not yet reached the core is not raised,
+  and none is repeated.
+- A data phase pending on the AHB-Lite port is abandoned without effect.
+
+The AHB address-phase capture flops and ``ahb_hreadyout`` have no reset. They follow the bus, which
+is idle while ``hresetn`` is low. ``ahb_hreadyout`` is high whenever no data phase is pending. A
+transfer whose address phase is sampled in the two cycles after ``hresetn`` rises, while the
+register logic is still in reset, is held with ``ahb_hreadyout`` low until that logic leaves reset,
+and is then served normally.
+
+
+Clock-domain crossings
+----------------------
+
+``core_clk`` and ``hclk`` are asynchronous. The AHB registers live in the ``hclk`` domain, and the
+core values that they report (BUSY, SOLVING, ERROR, TILE and the counters) are kept in the core and
+read through snapshots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Signal
+     - Direction
+     - Method
+   * - ``core_rst_n``, ``hresetn``
+     - into each domain
+     - ``reset_sync``
+   * - ``CTRL.ENABLE``
+     - hclk to core
+     - ``sync_bit``
+   * - Core reset (``STATUS.CORE_IN_RESET``)
+     - core to hclk
+     - ``sync_bit`` of the synchronized core reset
+   * - Event requests (3)
+     - hclk to core
+     - ``sync_bit`` each, not reset
+   * - Event acknowledges (3)
+     - core to hclk
+     - ``sync_bit`` each
+   * - Snapshot request
+     - hclk to core
+     - ``sync_bit``, not reset
+   * - Snapshot acknowledge
+     - core to hclk
+     - ``sync_bit``
+   * - Snapshot data
+     - core to hclk
+     - No synchronizer, stable while the acknowledge is high
+
+Each event (ABORT, CLEAR_ERROR, CLEAR_COUNTERS) is a level request in ``hclk``, cleared by the
+fabric reset, and a level acknowledge in the core. ``hclk`` raises the request on a write of 1 only
+when the request and the synchronized acknowledge are both low, and drops it when the synchronized
+acknowledge is high. The core's request synchronizer and acknowledge flop are not reset, and the
+acknowledge follows the synchronized request in each cycle. The event fires in the core cycle in
+which the synchronized request is high, the acknowledge is low and the core is not in reset. A reset
+of either side alone can therefore neither create nor repeat an event.
+
+Snapshots use the same four-phase handshake with data. ``hclk`` raises the snapshot request. The
+core loads its snapshot register when the synchronized request rises and raises its acknowledge.
+``hclk`` copies the snapshot into its shadow register when the synchronized acknowledge is high and
+drops the request, and the core drops the acknowledge when the synchronized request falls. ``hclk``
+requests snapshots continuously, and an AHB read returns the shadow without waiting.
+
+
+Scan
+----
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from the tester,
+``scan_en`` is 1, and both resets are held inactive by case analysis. ``scan_en`` also drives the
+test enable of all clock gates, which keeps the gated clocks running during shift.
+
+There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, balanced within one flop and
+stitched after placement in placement order. ``scan_out`` is tied to zero in the RTL. A chain that
+passes from one clock domain to the other gets a lock-up latch at that point. Because ASAP7 has no
+scan flop with an asynchronous reset, the reset synchronizers and the asynchronously cleared
+``mat_tready`` and ``sol_tvalid`` flops stay off the chains. The ``sync_bit`` flops stay off the
+chains as well, and no chain ends on a synchronizer first stage. The AHB address-phase capture flops
+and ``ahb_hreadyout`` have no reset and are scanned like other flops. The flop count of each chain
+is recorded in the runs record.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 8 14 24 10
+
+   * - Instance
+     - Kit macro
+     - Count
+     - Size (um)
+     - Contents
+     - Power (mW)
+   * - ``u_rowstate_bank0`` to ``u_rowstate_bank3``
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - Row state, row i in bank i mod 4
+     - 2 each
+   * - ``u_ready_queue``
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - Ready rows, four to an entry
+     - 2
+   * - ``u_nzmem0``, ``u_nzmem1``
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0
+     - Nonzeros, four to a word
+     - 4 each
+   * - ``u_coltab0``, ``u_coltab1``
+     - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.0
+     - Column start and length, column j in table j mod 2
+     - 1 each
+
+The macros' timing carries a 10% derate because they have typical-only Liberty, and the figures that
+rest on them are estimates. All macros run on ``gclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 22 22
+
+   * - Wrapper
+     - Macro ports
+     - Read data
+     - Read during write
+     - Idle output
+   * - ``sram_1r1w_128x64``
+     - 1R1W, ``rclk`` and ``wclk`` on one clock, write mask all ones
+     - Valid only in the enabled cycle after a read
+     - Not defined
+     - Not defined after an enabled edge without a read
+   * - ``sram_256x128``
+     - 1RW
+     - Valid only in the enabled cycle after a read
+     - No read in a write cycle
+     - Not defined after an enabled edge without a read
+   * - ``sram_256x32``
+     - 1RW
+     - Valid only in the enabled cycle after a read
+     - No read in a write cycle
+     - Not defined after an enabled edge without a read
+
+A write replaces the whole word. Consumers capture read data in the enabled cycle after the read and
+in no other. A macro keeps its output while its clock is gated, and a stall between a read and its
+capture is therefore harmless. The project's simulation models drive unknown values wherever the
+table says "not defined", so that a consumer that captures in the wrong cycle fails in simulation.
+
+The design does not depend on the outcome of a read and a write of one word on the same edge. The
+row-state banks rely on forwarding (see "Update lanes"), the ready queue does not read the entry
+being written, and the nonzero memories and column tables are written only in the load and read only
+in the solve. The one exception is a solve read of a row that a late update writes after
+INDEGREE_UNDERFLOW, and the solution values of such a tile are not specified.
+
+The kit's behavioural model of ``fakeregfile_128x64`` has the ports of a single-port macro, and its
+models of ``fakeram_256x128`` and ``fakeram7_256x32`` merge the write data into the stored word by a
+bitwise or. Simulation therefore uses the project's own models of all three macros, because with the
+kit's models a second tile would read a mix of two tiles' columns.
+
+
+Floorplan
+---------
+
+The outline is a rectangle, 4:3 wide, at 52% utilization, counted as standard-cell plus macro area
+of the synthesized netlist over the core area. Data flows from west to east, and the floorplan
+follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - West strip
+     - Input skid buffer and loader front end, next to the ``mat_*`` pins
+   * - West memory group
+     - The two nonzero memories on the south edge as a pair whose pin edges face a shared vertical
+       channel, the left macro mirrored and the right upright. The walkers and the loader's memory
+       write path sit in that channel, and the space above the macros carries their traffic to the
+       centre.
+   * - Centre
+     - Register file, dispatch and crossbar, with the update lanes around them. The six read buses
+       and the crossbar meet here. This region gets a placement density cap and is kept clear of the
+       M7 reservation bands.
+   * - South-east
+     - The four row-state banks on the south edge in two facing pairs, each pair around a channel
+       for the crossbar's bank ports
+   * - North-east
+     - Ready queue, solve lanes, and the two column tables as a facing pair on the north edge
+   * - East strip
+     - Output packer and skid buffer, next to the ``sol_*`` pins
+   * - North centre
+     - AHB registers and all synchronizers, next to the ``ahb_*`` pins
+
+The macros' signal pins lie on one long edge, which is why each pair is placed facing its channel.
+Macros sit flush with the core edge or at least 10 um from it, with halos that leave room for hold
+buffers on their pins. The density cap and halo widths are set in the floorplan script.
+
+The matrix stream pins are on the west edge, the solution stream pins on the east edge, and the
+AHB-Lite port with ``hclk`` and ``hresetn`` on the north edge. ``core_clk``, ``core_rst_n`` and the
+scan ports are on the south edge.
+
+Signal routing uses M1 to M7, with M1 for cell pins only. One third of the M7 tracks is reserved for
+the top level's fabric buses as vertical bands that run the full height of the block. The bands
+carry no block wiring and no via, and the LEF abstract shows them free.
+
+Power grid
+~~~~~~~~~~
+
+Power uses M1 and M2 followpins, straps on M8 (horizontal) and M9 (vertical), and via stacks placed
+outside the M7 reservation bands. The macros' power pins on M4 are strapped straight to M8. The
+supplies enter at the block's M9 strap pins. Static IR drop is held within 3% on VDD and on VSS,
+with the macros at the powers in the memory table, and that limit is shared with the level above, as
+described in the integration notes. Flip-flops and clock buffers use LVT, repair may use SLVT up to
+25% of the cells, and RVT is allowed.
+
+Clocking
+~~~~~~~~
+
+The ``core_clk`` tree is built from the south edge. The solve units and SRAMs are clocked through
+``clock_gate`` cells enabled by the inverse of the stall, one gate or one per unit. The SRAM clock
+pins are taken off the tree while it is synthesized and hung on the register tree afterwards, so
+that macros and registers share one latency. Clock wires are estimated with M5 resistance and get a
+double-spacing rule on the trunk. The ``hclk`` tree is small and serves the north centre.
+
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+Throughput is counted from the edge on which the matrix beat with ``mat_tlast`` is accepted to the
+edge on which the last solution beat is accepted, with ``sol_tready`` high. The testbench prints
+``FIGURE updates_per_kcycle N`` with N = floor(1000 x updates / cycles), and the goal is at least
+2,600 on the workload tile of 512 rows and 2,048 nonzeros.
+
+- Four lanes need at least 2,048 / 4 = 512 cycles.
+- The goal allows at most 787 cycles (2,048 / 787 gives 2,602, and 788 cycles give 2,598).
+- The bank read ports carry 2,048 update reads and 512 solve reads, 3.25 a cycle of the 4 available
+  at 787 cycles. The slot-counted window and forwarding are needed to reach this.
+- Three lanes need at least 683 issue cycles (2,048 / 3), and each would be busy in 87% of the 787
+  cycles, fill and drain included.
+- The reference model must show at least 2,800 before the dispatch RTL is written, because fill and
+  drain are counted. Its figures at 3, 4 and 5 lanes are recorded in the runs record.
+
+Timing
+~~~~~~
+
+A cycle of 1.25 ns at SS, less 40 ps of setup uncertainty, leaves 1.21 ns, and the 5% derate leaves
+about 1.15 ns for the longest register-to-register path. The longest paths are the fused
+multiply-subtract stages, dispatch selection with its hazard compare, the register file read with
+bypass, and the crossbar round trip to the banks. Placed slack must be within 5% of the period (-62
+ps) before routing starts.
+
+The ``sol_tready`` path has 1.25 ns less the 500 ps input budget and the 40 ps uncertainty, which is
+0.71 ns to the output register's load enable.
+
+Ready queue
+~~~~~~~~~~~
+
+The ready queue has 128 entries of four rows. The bound given under "Ready path" shows that 512 rows
+need at most 128 entries, and the readiness path takes 11 cycles against the limit of 12.
+
+Outline
+~~~~~~~
+
+The core area is A = (cell area + macro area) / 0.52, its width is the square root of 4A/3, and its
+height is three quarters of the width. The macro area is 4,916 um2 (five 128x64 macros of 280.9 um2,
+two 256x128 macros of 1,404.5 um2 and two 256x32 macros of 351.1 um2). With the plan's first guess
+of 7,200 um2 of cells, the core is 23,300 um2, about 176 x 132 um. These figures are replaced at the
+first synthesis by the measured cell area and outline, which are recorded in the runs record. The
+outline is derived with scan flops in and LANES set, and it joins the locked limits as a die-area
+goal at RTL freeze.
+
+At the first-guess outline the nonzero memories (84 um) leave 48 um above them for the walkers'
+traffic, and the row-state banks (33.6 um) and column tables (42 um) on opposite edges of the east
+half leave about 56 um between them. The tallest macro fits any core height above about 100 um.
+
+The M7 reservation takes one third of the M7 tracks, which at a 176 um width and a 64 nm pitch is
+about 917 tracks or 59 um of band width.
+
+There are 260 pins on the west edge, 259 on the east edge, 88 on the north edge and 35 on the south
+edge. At a 132 um height the west edge has about one pin every 0.5 um, which is ten tracks of M4 at
+its 48 nm pitch.
+
+Power
+~~~~~
+
+Macro power for the IR-drop analysis is 20 mW in total (two 4 mW, five 2 mW and two 1 mW macros).
+Logic power is estimated at the first routed run with the activity of the workload run, and it is
+recorded in the runs record.
+
+Cell count after placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement adds hold buffers on macro inputs (about 55 ps of hold each at the fast corner) and on
+scan paths, port buffers and the clock trees, likely 5,000 to 8,500 cells in all. The placed count
+is reported beside the synthesized one in the runs record.
