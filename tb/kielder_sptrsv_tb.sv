@@ -1,0 +1,1653 @@
+module kielder_sptrsv_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_WORDS = 65536;
+  localparam int MAX_TILES = 512;
+  localparam int ROWS_MAX = 512;
+  localparam int STREAM_WATCHDOG = 20000;
+  localparam int TILE_TIMEOUT = 40000;
+  localparam int POLL_READS = 48;
+  localparam int NO_LIMIT = 32'h7FFF_FFFF;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_EVENT = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_ERROR = 12'h010;
+  localparam logic [11:0] REG_TILE = 12'h014;
+  localparam logic [11:0] REG_SOLVE_CYCLES = 12'h018;
+  localparam logic [11:0] REG_UPDATES = 12'h01C;
+  localparam logic [11:0] REG_TILES = 12'h020;
+
+  localparam logic [31:0] ID_VALUE = 32'h4B53_0104;
+  localparam logic [31:0] ALL = 32'hFFFF_FFFF;
+  localparam logic [31:0] EVENT_ABORT = 32'h1;
+  localparam logic [31:0] EVENT_CLEAR_ERROR = 32'h2;
+  localparam logic [31:0] EVENT_CLEAR_COUNTERS = 32'h4;
+  localparam logic [31:0] STATUS_CORE_IN_RESET = 32'h01;
+  localparam logic [31:0] STATUS_BUSY = 32'h02;
+  localparam logic [31:0] STATUS_SOLVING = 32'h04;
+  localparam logic [31:0] STATUS_CORE_RESET_SEEN = 32'h08;
+  localparam logic [31:0] STATUS_PENDING = 32'h70;
+
+  localparam int KIND_RECORD = 0;
+  localparam int KIND_ABORTED_SOLVE = 1;
+
+  localparam int SINK_READY = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_TOGGLE = 2;
+  localparam int SINK_LOW = 3;
+
+  // run options
+  string test_name = "workload";
+  string case_name = "";
+  string run_name = "";
+  int seed = 1;
+  real core_period = 1.25;
+  real hclk_period = 2.5;
+  real hclk_offset = 0.37;
+  bit clocks_on = 1'b0;
+  bit started = 1'b0;
+  bit finishing = 1'b0;
+  int mismatches = 0;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  int reset_epoch = 0;
+
+  initial begin : core_clock
+    wait (clocks_on);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin : fabric_clock
+    wait (clocks_on);
+    #(hclk_offset);
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  // design
+  logic [255:0] mat_tdata = '0;
+  logic mat_tvalid = 1'b0;
+  logic mat_tlast = 1'b0;
+  logic mat_tuser = 1'b0;
+  wire mat_tready;
+  wire [255:0] sol_tdata;
+  wire sol_tvalid;
+  wire sol_tlast;
+  logic sol_tready = 1'b0;
+  wire ahb_hsel;
+  wire ahb_hwrite;
+  wire ahb_hready;
+  wire [11:0] ahb_haddr;
+  wire [1:0] ahb_htrans;
+  wire [2:0] ahb_hsize;
+  wire [31:0] ahb_hwdata;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  kielder_sptrsv dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .mat_tdata(mat_tdata),
+    .mat_tvalid(mat_tvalid),
+    .mat_tlast(mat_tlast),
+    .mat_tuser(mat_tuser),
+    .mat_tready(mat_tready),
+    .sol_tdata(sol_tdata),
+    .sol_tvalid(sol_tvalid),
+    .sol_tlast(sol_tlast),
+    .sol_tready(sol_tready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hready(ahb_hready),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // verdict
+  function automatic void mismatch(input string text);
+    mismatches++;
+    if (mismatches <= 10)
+      $display("MISMATCH %s: %s", run_name, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (finishing)
+      return;
+    finishing = 1'b1;
+    if (mismatches > 10)
+      $display("%0d further mismatches not shown", mismatches - 10);
+    if (mismatches == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d mismatches in %s)", mismatches, run_name);
+    $finish;
+  endfunction
+
+  function automatic void give_up(input string text);
+    mismatch({"watchdog: ", text});
+    finish_run();
+  endfunction
+
+  // random streams, one per process so that runs repeat exactly
+  localparam int DRIVE_RANDOM = 0;
+  localparam int SINK_RANDOM_STREAM = 1;
+  logic [31:0] random_state [2] = '{32'h1, 32'h2};
+
+  function automatic logic [31:0] next_random(input int stream);
+    logic [31:0] state;
+    state = random_state[stream];
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    random_state[stream] = state;
+    return state;
+  endfunction
+
+  function automatic int percent(input int stream);
+    logic [31:0] value;
+    value = next_random(stream);
+    return int'(value % 100);
+  endfunction
+
+  // case files
+  logic [259:0] beats [MAX_BEATS];
+  int beat_total = 0;
+  int chunk_first [MAX_TILES];
+  int chunk_last [MAX_TILES];
+  int chunk_header [MAX_TILES];
+  int chunk_record [MAX_TILES];
+  int chunk_total = 0;
+  int case_chunks = 0;
+  logic [32:0] words [MAX_WORDS];
+  int word_total = 0;
+  int record_offset [MAX_TILES];
+  int record_total = 0;
+  int case_records = 0;
+
+  function automatic int record_pairs(input int record);
+    return int'(words[record_offset[record]][31:0]);
+  endfunction
+
+  function automatic int record_error(input int record);
+    return int'(words[record_offset[record] + 1][31:0]);
+  endfunction
+
+  function automatic int record_updates(input int record);
+    return int'(words[record_offset[record] + 2][31:0]);
+  endfunction
+
+  function automatic bit error_rejects(input int code);
+    return (code >= 1 && code <= 10) || code == 13;
+  endfunction
+
+  function automatic bit record_rejected(input int record);
+    return error_rejects(record_error(record));
+  endfunction
+
+  function automatic int chunk_beats(input int chunk);
+    return chunk_last[chunk] - chunk_first[chunk] + 1;
+  endfunction
+
+  function automatic logic [31:0] tile_register_value(input int chunk);
+    logic [255:0] header;
+    header = beats[chunk_header[chunk]][255:0];
+    return {4'b0, header[27:16], 6'b0, header[9:0]};
+  endfunction
+
+  function automatic bit file_exists(input string name);
+    int fd;
+    fd = $fopen(name, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string in_file;
+    string exp_file;
+    int first;
+    int position;
+    int pairs;
+    in_file = {"tests/cases/", name, ".in.hex"};
+    exp_file = {"tests/cases/", name, ".exp.hex"};
+    if (!file_exists(in_file) || !file_exists(exp_file))
+      give_up($sformatf("case files %s and %s are needed", in_file, exp_file));
+
+    // beats, with a marker past the last line
+    for (int i = 0; i < MAX_BEATS; i++)
+      beats[i] = {4'b1000, 256'b0};
+    $readmemh(in_file, beats);
+    beat_total = 0;
+    while (beat_total < MAX_BEATS && !beats[beat_total][259])
+      beat_total++;
+    first = 0;
+    chunk_total = 0;
+    for (int i = 0; i < beat_total; i++) begin
+      if (beats[i][258])
+        give_up($sformatf("%s line %0d has a first digit above 3", in_file, i + 1));
+      if (beats[i][257]) begin
+        chunk_first[chunk_total] = first;
+        chunk_last[chunk_total] = i;
+        chunk_total++;
+        first = i + 1;
+      end
+    end
+    if (first != beat_total || beat_total == 0)
+      give_up($sformatf("%s does not end with a mat_tlast beat", in_file));
+    case_chunks = chunk_total;
+
+    // records
+    for (int i = 0; i < MAX_WORDS; i++)
+      words[i] = {1'b1, 32'b0};
+    $readmemh(exp_file, words);
+    word_total = 0;
+    while (word_total < MAX_WORDS && !words[word_total][32])
+      word_total++;
+    position = 0;
+    record_total = 0;
+    while (position < word_total) begin
+      record_offset[record_total] = position;
+      pairs = int'(words[position][31:0]);
+      if (pairs > ROWS_MAX || position + 3 + 2 * pairs > word_total)
+        give_up($sformatf("%s record %0d is malformed", exp_file, record_total));
+      for (int k = 0; k < pairs; k++)
+        if (words[position + 3 + 2 * k][31:0] >= ROWS_MAX)
+          give_up($sformatf("%s record %0d names row %0d", exp_file, record_total, words[position + 3 + 2 * k][31:0]));
+      record_total++;
+      position += 3 + 2 * pairs;
+    end
+    case_records = record_total;
+
+    // a chunk without a mat_tuser beat is dropped by the loader and has no record
+    position = 0;
+    for (int c = 0; c < chunk_total; c++)
+      if (frame_chunk(c, position))
+        position++;
+    if (position != record_total)
+      give_up($sformatf("%s holds %0d tiles but %s holds %0d records", in_file, position, exp_file, record_total));
+    $display("case %s: %0d tiles, %0d beats", name, record_total, beat_total);
+  endtask
+
+  // tiles made by the bench
+  function automatic void append_beat(input logic [255:0] data, input bit last, input bit user);
+    beats[beat_total] = {2'b00, last, user, data};
+    beat_total++;
+  endfunction
+
+  function automatic void append_word(input logic [31:0] value);
+    words[word_total] = {1'b0, value};
+    word_total++;
+  endfunction
+
+  function automatic bit frame_chunk(input int chunk, input int record);
+    chunk_header[chunk] = -1;
+    chunk_record[chunk] = -1;
+    for (int i = chunk_first[chunk]; i <= chunk_last[chunk] && chunk_header[chunk] < 0; i++)
+      if (beats[i][256])
+        chunk_header[chunk] = i;
+    if (chunk_header[chunk] < 0)
+      return 1'b0;
+    chunk_record[chunk] = record;
+    return 1'b1;
+  endfunction
+
+  function automatic int close_chunk(input int first);
+    chunk_first[chunk_total] = first;
+    chunk_last[chunk_total] = beat_total - 1;
+    chunk_header[chunk_total] = first;
+    chunk_record[chunk_total] = record_total;
+    chunk_total++;
+    return chunk_total - 1;
+  endfunction
+
+  function automatic int append_record(input int pairs, input int error, input int updates);
+    record_offset[record_total] = word_total;
+    record_total++;
+    append_word(pairs);
+    append_word(error);
+    append_word(updates);
+    return record_total - 1;
+  endfunction
+
+  function automatic logic [31:0] integer_to_fp32(input int value);
+    int exponent;
+    logic [31:0] bits;
+    exponent = 0;
+    while ((value >> (exponent + 1)) != 0)
+      exponent++;
+    bits = 32'(value) << (23 - exponent);
+    return {1'b0, 8'(127 + exponent), bits[22:0]};
+  endfunction
+
+  // rows without nonzeros and r(i) = 1.0, so x(i) = b(i) = i + 1 exactly
+  function automatic void craft_diagonal(input int rows, output int chunk, output int record);
+    logic [255:0] data;
+    int first;
+    int row;
+    first = beat_total;
+    data = '0;
+    data[15:0] = 16'(rows);
+    append_beat(data, 1'b0, 1'b1);
+    for (int b = 0; b < (rows + 3) / 4; b++) begin
+      data = '0;
+      for (int k = 0; k < 4; k++) begin
+        row = 4 * b + k;
+        if (row < rows)
+          data[64 * k +: 64] = {7'b0, 9'd0, 16'h3F80, integer_to_fp32(row + 1)};
+      end
+      append_beat(data, 1'b0, 1'b0);
+    end
+    for (int b = 0; b < (rows + 7) / 8; b++) begin
+      data = '0;
+      for (int k = 0; k < 8; k++) begin
+        row = 8 * b + k;
+        if (row < rows)
+          data[32 * k +: 32] = {2'b10, 5'b0, 9'(row), 4'b0, 12'd0};
+      end
+      append_beat(data, b == (rows + 7) / 8 - 1, 1'b0);
+    end
+    chunk = close_chunk(first);
+    record = append_record(rows, 0, 0);
+    for (int i = 0; i < rows; i++) begin
+      append_word(i);
+      append_word(integer_to_fp32(i + 1));
+    end
+  endfunction
+
+  // a header that fails its own check, then one beat with mat_tlast
+  function automatic void craft_bad_header(input int rows, input int nnz, input int error, output int chunk, output int record);
+    logic [255:0] data;
+    int first;
+    first = beat_total;
+    data = '0;
+    data[15:0] = 16'(rows);
+    data[31:16] = 16'(nnz);
+    append_beat(data, 1'b0, 1'b1);
+    append_beat('0, 1'b1, 1'b0);
+    chunk = close_chunk(first);
+    record = append_record(0, error, 0);
+  endfunction
+
+  // matrix stream driver
+  int range_first [$];
+  int range_last [$];
+  int drive_position = 0;
+  int drive_end = -1;
+  int drive_gap = 0;
+  int drive_hold_at = NO_LIMIT;
+  int mat_accepted = 0;
+  int mat_tlast_cycle = 0;
+  int mat_ready_edges = 0;
+  int core_cycle = 0;
+  int last_mat_cycle = 0;
+  int last_sol_cycle = 0;
+
+  function automatic void drive_chunk(input int chunk);
+    range_first.push_back(chunk_first[chunk]);
+    range_last.push_back(chunk_last[chunk]);
+  endfunction
+
+  always @(posedge core_clk) begin : matrix_driver
+    bit accepted;
+    bit offer;
+    logic [31:0] noise;
+    accepted = started && mat_tvalid && mat_tready;
+    if (started && mat_tready)
+      mat_ready_edges++;
+    if (accepted) begin
+      if (!core_rst_n)
+        mismatch("matrix beat accepted while core_rst_n is low");
+      last_mat_cycle = core_cycle;
+      mat_accepted++;
+      if (mat_tlast)
+        mat_tlast_cycle = core_cycle;
+      drive_position++;
+    end
+    if (!mat_tvalid || accepted) begin
+      while (drive_position > drive_end && range_first.size() > 0) begin
+        drive_position = range_first.pop_front();
+        drive_end = range_last.pop_front();
+      end
+      offer = started && drive_position <= drive_end && mat_accepted < drive_hold_at;
+      if (offer && drive_gap > 0)
+        offer = percent(DRIVE_RANDOM) >= drive_gap;
+      if (offer) begin
+        mat_tvalid <= 1'b1;
+        mat_tdata <= beats[drive_position][255:0];
+        mat_tlast <= beats[drive_position][257];
+        mat_tuser <= beats[drive_position][256];
+      end else begin
+        noise = next_random(DRIVE_RANDOM);
+        mat_tvalid <= 1'b0;
+        mat_tdata <= {8{noise}};
+        mat_tlast <= noise[3];
+        mat_tuser <= noise[7];
+      end
+    end
+  end
+
+  function automatic bit driver_idle();
+    return drive_position > drive_end && range_first.size() == 0 && !mat_tvalid;
+  endfunction
+
+  // solution stream sink
+  int sink_mode = SINK_LOW;
+  int sink_percent = 50;
+  int sol_accepted = 0;
+
+  always @(posedge core_clk) begin : solution_ready
+    case (sink_mode)
+      SINK_READY: sol_tready <= 1'b1;
+      SINK_RANDOM: sol_tready <= percent(SINK_RANDOM_STREAM) < sink_percent;
+      SINK_TOGGLE: sol_tready <= ~sol_tready;
+      default: sol_tready <= 1'b0;
+    endcase
+  end
+
+  // expected tiles, in the order their solution packets must leave
+  int expect_record [$];
+  int expect_kind [$];
+  string expect_label [$];
+  bit expected_row [ROWS_MAX];
+  logic [31:0] expected_x [ROWS_MAX];
+  bit seen_row [ROWS_MAX];
+  bit tile_open = 1'b0;
+  int tile_beats = 0;
+  int tile_pairs = 0;
+  int tiles_done = 0;
+  int last_tile_cycles = 0;
+
+  function automatic void expect_tile(input int record, input int kind, input string label);
+    expect_record.push_back(record);
+    expect_kind.push_back(kind);
+    expect_label.push_back(label);
+  endfunction
+
+  function automatic void cut_tiles();
+    tile_open = 1'b0;
+    expect_record.delete();
+    expect_kind.delete();
+    expect_label.delete();
+  endfunction
+
+  function automatic string tile_name();
+    string text;
+    if (expect_record[0] < case_records)
+      text = $sformatf("%s tile %0d", case_name, expect_record[0]);
+    else
+      text = "bench tile";
+    if (expect_label[0] != "")
+      text = {text, " (", expect_label[0], ")"};
+    return text;
+  endfunction
+
+  function automatic void open_tile();
+    int offset;
+    int row;
+    offset = record_offset[expect_record[0]];
+    for (int r = 0; r < ROWS_MAX; r++) begin
+      expected_row[r] = 1'b0;
+      seen_row[r] = 1'b0;
+    end
+    for (int k = 0; k < record_pairs(expect_record[0]); k++) begin
+      row = int'(words[offset + 3 + 2 * k][31:0]);
+      if (expected_row[row])
+        give_up($sformatf("%s: the record names row %0d twice", tile_name(), row));
+      expected_row[row] = 1'b1;
+      expected_x[row] = words[offset + 4 + 2 * k][31:0];
+    end
+    tile_open = 1'b1;
+    tile_beats = 0;
+    tile_pairs = 0;
+  endfunction
+
+  function automatic void take_beat();
+    bit rejected;
+    bit any_valid;
+    bit gap;
+    logic [63:0] pair;
+    int row;
+    if (expect_record.size() == 0) begin
+      mismatch($sformatf("solution beat (sol_tlast %0d) with no tile outstanding", sol_tlast));
+      return;
+    end
+    if (!tile_open)
+      open_tile();
+    rejected = expect_kind[0] == KIND_RECORD && record_rejected(expect_record[0]);
+    tile_beats++;
+    any_valid = 1'b0;
+    gap = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      pair = sol_tdata[64 * k +: 64];
+      if (!pair[63]) begin
+        gap = 1'b1;
+        continue;
+      end
+      any_valid = 1'b1;
+      row = int'(pair[40:32]);
+      if (gap)
+        mismatch($sformatf("%s: pair %0d valid after an invalid pair", tile_name(), k));
+      if (pair[62:41] != '0)
+        mismatch($sformatf("%s: row %0d pair bits [62:41] are %h", tile_name(), row, pair[62:41]));
+      if (rejected)
+        mismatch($sformatf("%s: rejected tile, yet row %0d got %08h", tile_name(), row, pair[31:0]));
+      else if (!expected_row[row])
+        mismatch($sformatf("%s: row %0d expected none, got %08h", tile_name(), row, pair[31:0]));
+      else if (seen_row[row])
+        mismatch($sformatf("%s: row %0d expected once, got again %08h", tile_name(), row, pair[31:0]));
+      else if (pair[31:0] !== expected_x[row])
+        mismatch($sformatf("%s: row %0d expected %08h got %08h", tile_name(), row, expected_x[row], pair[31:0]));
+      seen_row[row] = 1'b1;
+      tile_pairs++;
+    end
+    if (sol_tlast)
+      close_tile(rejected, any_valid);
+  endfunction
+
+  function automatic void close_tile(input bit rejected, input bit last_has_pairs);
+    if (rejected && tile_beats != 1)
+      mismatch($sformatf("%s: rejected tile gave %0d beats, expected 1", tile_name(), tile_beats));
+    if (expect_kind[0] == KIND_ABORTED_SOLVE && last_has_pairs)
+      mismatch($sformatf("%s: sol_tlast beat of an aborted solve carries pairs", tile_name()));
+    if (expect_kind[0] == KIND_RECORD)
+      for (int r = 0; r < ROWS_MAX; r++)
+        if (expected_row[r] && !seen_row[r])
+          mismatch($sformatf("%s: row %0d expected %08h got none", tile_name(), r, expected_x[r]));
+    last_tile_cycles = core_cycle - mat_tlast_cycle;
+    tiles_done++;
+    tile_open = 1'b0;
+    void'(expect_record.pop_front());
+    void'(expect_kind.pop_front());
+    expect_label.pop_front();
+  endfunction
+
+  always @(posedge core_clk) begin : solution_monitor
+    if (started && sol_tvalid && sol_tready) begin
+      last_sol_cycle = core_cycle;
+      sol_accepted++;
+      if (!core_rst_n)
+        mismatch("solution beat accepted while core_rst_n is low");
+      else
+        take_beat();
+    end
+  end
+
+  // stream rules
+  bit sol_held = 1'b0;
+  logic [256:0] sol_held_beat = '0;
+  int sol_held_epoch = 0;
+
+  always @(posedge core_clk) begin : stream_rules
+    if (started && core_rst_n && sol_held && reset_epoch == sol_held_epoch)
+      if (!sol_tvalid || {sol_tlast, sol_tdata} !== sol_held_beat)
+        mismatch("solution beat dropped or changed while sol_tready was low");
+    sol_held = started && sol_tvalid && !sol_tready;
+    sol_held_beat = {sol_tlast, sol_tdata};
+    sol_held_epoch = reset_epoch;
+    if (started && !core_rst_n) begin
+      if (mat_tready)
+        mismatch("mat_tready high at a core_clk edge while core_rst_n is low");
+      if (sol_tvalid)
+        mismatch("sol_tvalid high at a core_clk edge while core_rst_n is low");
+    end
+  end
+
+  always @(posedge core_clk) begin : stream_watchdog
+    core_cycle <= core_cycle + 1;
+    if (started && !finishing && core_cycle - last_mat_cycle > STREAM_WATCHDOG && core_cycle - last_sol_cycle > STREAM_WATCHDOG)
+      give_up($sformatf("no stream transfer for %0d core cycles", STREAM_WATCHDOG));
+  end
+
+  initial begin : time_limit
+    #(4_000_000);
+    give_up("simulated time passed 4 ms");
+  end
+
+  // ahb master, with a second slave on the same bus
+  typedef struct packed {
+    logic        write;
+    logic        idle;
+    logic        other;
+    logic        staged;
+    logic        select;
+    logic [1:0]  trans;
+    logic [2:0]  size;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [2:0]  other_waits;
+    logic        check;
+    logic [31:0] expect_value;
+    logic [31:0] expect_mask;
+    logic [11:0] tag;
+  } ahb_request_t;
+
+  localparam int AHB_PENDING = 0;
+  localparam int AHB_DONE = 1;
+  localparam int AHB_ABANDONED = 2;
+
+  ahb_request_t ahb_queue [$];
+  ahb_request_t addr_stage = '0;
+  ahb_request_t data_stage = '0;
+  logic addr_valid = 1'b0;
+  logic data_valid = 1'b0;
+  int data_waits = 0;
+  bit data_relaxed = 1'b0;
+  logic [31:0] hwdata_q = '0;
+  logic other_ready = 1'b1;
+  int other_left = 0;
+  int hclk_since_release = 0;
+  int fabric_reset_edges = 0;
+  logic [11:0] ahb_next_tag = '0;
+  logic [31:0] ahb_result [4096];
+  int ahb_state [4096];
+  realtime ahb_done_time [4096];
+  int ahb_accept_edge [4096];
+  bit status_saw_core_in_reset = 1'b0;
+
+  assign ahb_hsel = hresetn && addr_valid && (addr_stage.idle ? addr_stage.select : !addr_stage.other);
+  assign ahb_htrans = (hresetn && addr_valid) ? addr_stage.trans : 2'b00;
+  assign ahb_haddr = addr_stage.addr;
+  assign ahb_hwrite = addr_stage.write;
+  assign ahb_hsize = addr_stage.size;
+  assign ahb_hwdata = hwdata_q;
+  assign ahb_hready = !data_valid ? 1'b1 : (data_stage.other ? other_ready : ahb_hreadyout);
+
+  function automatic logic [31:0] other_value(input logic [11:0] addr);
+    return {20'hC0FFE, addr};
+  endfunction
+
+  function automatic void finish_data();
+    logic [31:0] value;
+    value = data_stage.other ? other_value(data_stage.addr) : ahb_hrdata;
+    if (!data_stage.other) begin
+      if (ahb_hresp !== 1'b0)
+        mismatch($sformatf("AHB %s of %03h answered with hresp %b", data_stage.write ? "write" : "read", data_stage.addr, ahb_hresp));
+      if (!data_relaxed && data_stage.write && data_waits != 0)
+        mismatch($sformatf("AHB write of %03h took %0d wait states, expected 0", data_stage.addr, data_waits));
+      if (!data_relaxed && !data_stage.write && data_waits != 1)
+        mismatch($sformatf("AHB read of %03h took %0d wait states, expected 1", data_stage.addr, data_waits));
+    end
+    if (!data_stage.write) begin
+      ahb_result[data_stage.tag] = value;
+      if (data_stage.check && (value & data_stage.expect_mask) !== (data_stage.expect_value & data_stage.expect_mask))
+        mismatch($sformatf("AHB read of %03h expected %08h (mask %08h) got %08h", data_stage.addr,
+                           data_stage.expect_value, data_stage.expect_mask, value));
+      if (!data_stage.other && data_stage.addr[11:2] == REG_STATUS[11:2] && value[0])
+        status_saw_core_in_reset = 1'b1;
+    end
+    ahb_state[data_stage.tag] = AHB_DONE;
+    ahb_done_time[data_stage.tag] = $realtime;
+  endfunction
+
+  always @(posedge hclk or negedge hresetn) begin : ahb_master
+    if (!hresetn) begin
+      if (data_valid)
+        ahb_state[data_stage.tag] = AHB_ABANDONED;
+      if (addr_valid && !addr_stage.staged) begin
+        ahb_state[addr_stage.tag] = AHB_ABANDONED;
+        addr_valid <= 1'b0;
+      end
+      data_valid <= 1'b0;
+      hwdata_q <= '0;
+      other_ready <= 1'b1;
+      hclk_since_release <= 0;
+      if (!(addr_valid && addr_stage.staged) && ahb_queue.size() > 0 && ahb_queue[0].staged) begin
+        addr_stage <= ahb_queue.pop_front();
+        addr_valid <= 1'b1;
+      end
+    end else begin
+      hclk_since_release <= hclk_since_release + 1;
+      if (ahb_hready) begin
+        if (data_valid)
+          finish_data();
+        if (addr_valid && !addr_stage.idle) begin
+          data_stage <= addr_stage;
+          data_valid <= 1'b1;
+          data_waits <= 0;
+          data_relaxed <= hclk_since_release < 3;
+          ahb_accept_edge[addr_stage.tag] = hclk_since_release;
+          hwdata_q <= addr_stage.write ? addr_stage.data : 32'h0;
+          other_left <= int'(addr_stage.other_waits);
+          other_ready <= !addr_stage.other || addr_stage.other_waits == 0;
+        end else begin
+          data_valid <= 1'b0;
+          hwdata_q <= '0;
+        end
+        if (ahb_queue.size() > 0) begin
+          addr_stage <= ahb_queue.pop_front();
+          addr_valid <= 1'b1;
+        end else
+          addr_valid <= 1'b0;
+      end else begin
+        data_waits <= data_waits + 1;
+        if (data_stage.other) begin
+          other_left <= other_left - 1;
+          other_ready <= other_left == 1;
+        end
+        if (data_waits > 32)
+          give_up($sformatf("AHB data phase at %03h held for over 32 cycles", data_stage.addr));
+      end
+    end
+  end
+
+  always @(posedge hclk) begin : ahb_rules
+    if (started && hresetn) begin
+      if (ahb_hresp !== 1'b0)
+        mismatch("ahb_hresp is not OKAY");
+      if (!(data_valid && !data_stage.other) && ahb_hreadyout !== 1'b1)
+        mismatch("ahb_hreadyout low with no data phase pending");
+    end
+    if (started && !hresetn && fabric_reset_edges >= 1 && ahb_hreadyout !== 1'b1)
+      mismatch("ahb_hreadyout low in fabric reset");
+    fabric_reset_edges <= hresetn ? 0 : fabric_reset_edges + 1;
+  end
+
+  function automatic ahb_request_t ahb_request(input bit write, input logic [11:0] addr, input logic [31:0] data);
+    ahb_request_t request;
+    request = '0;
+    request.write = write;
+    request.trans = 2'b10;
+    request.size = 3'b010;
+    request.addr = addr;
+    request.data = data;
+    return request;
+  endfunction
+
+  function automatic logic [11:0] ahb_push(input ahb_request_t request);
+    request.tag = ahb_next_tag;
+    ahb_next_tag++;
+    ahb_state[request.tag] = request.idle ? AHB_DONE : AHB_PENDING;
+    ahb_queue.push_back(request);
+    return request.tag;
+  endfunction
+
+  function automatic logic [11:0] push_write(input logic [11:0] addr, input logic [31:0] data);
+    return ahb_push(ahb_request(1'b1, addr, data));
+  endfunction
+
+  function automatic logic [11:0] push_read(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask);
+    ahb_request_t request;
+    request = ahb_request(1'b0, addr, '0);
+    request.check = 1'b1;
+    request.expect_value = value;
+    request.expect_mask = mask;
+    return ahb_push(request);
+  endfunction
+
+  function automatic logic [11:0] push_other(input bit write, input logic [11:0] addr, input int waits);
+    ahb_request_t request;
+    request = ahb_request(write, addr, 32'h5A5A_0000 | 32'(addr));
+    request.other = 1'b1;
+    request.other_waits = 3'(waits);
+    request.check = !write;
+    request.expect_value = other_value(addr);
+    request.expect_mask = ALL;
+    return ahb_push(request);
+  endfunction
+
+  function automatic void push_idle(input bit select, input bit write, input logic [11:0] addr);
+    ahb_request_t request;
+    request = ahb_request(write, addr, '0);
+    request.idle = 1'b1;
+    request.select = select;
+    request.trans = 2'b00;
+    void'(ahb_push(request));
+  endfunction
+
+  task automatic ahb_wait(input logic [11:0] tag);
+    int cycles;
+    cycles = 0;
+    while (ahb_state[tag] == AHB_PENDING) begin
+      @(negedge hclk);
+      cycles++;
+      if (cycles > 400)
+        give_up("AHB transfer not finished within 400 hclk cycles");
+    end
+  endtask
+
+  task automatic ahb_drain();
+    int cycles;
+    cycles = 0;
+    while (ahb_queue.size() > 0 || addr_valid || data_valid) begin
+      @(negedge hclk);
+      cycles++;
+      if (cycles > 400)
+        give_up("AHB queue not drained within 400 hclk cycles");
+    end
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] value);
+    logic [11:0] tag;
+    tag = ahb_push(ahb_request(1'b0, addr, '0));
+    ahb_wait(tag);
+    if (ahb_state[tag] != AHB_DONE)
+      mismatch($sformatf("AHB read of %03h abandoned", addr));
+    value = ahb_result[tag];
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] value);
+    logic [11:0] tag;
+    tag = push_write(addr, value);
+    ahb_wait(tag);
+    if (ahb_state[tag] != AHB_DONE)
+      mismatch($sformatf("AHB write of %03h abandoned", addr));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask, input string what);
+    logic [31:0] got;
+    ahb_read(addr, got);
+    if ((got & mask) !== (value & mask))
+      mismatch($sformatf("%s: register %03h expected %08h (mask %08h) got %08h", what, addr, value & mask, mask, got));
+  endtask
+
+  // snapshot values may trail the core by up to 24 hclk cycles
+  task automatic ahb_poll(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask, input string what);
+    logic [31:0] got;
+    for (int i = 0; i < POLL_READS; i++) begin
+      ahb_read(addr, got);
+      if ((got & mask) === (value & mask))
+        return;
+    end
+    mismatch($sformatf("%s: register %03h expected %08h (mask %08h), still %08h after %0d reads", what, addr, value & mask, mask, got, POLL_READS));
+  endtask
+
+  // background reads that keep the AHB port busy
+  bit background_on = 1'b0;
+  bit background_ctrl_check = 1'b0;
+  int background_step = 0;
+
+  always @(negedge hclk) begin : ahb_background
+    if (background_on && hresetn && ahb_queue.size() < 2) begin
+      case (background_step % 4)
+        0: void'(push_read(REG_ID, ID_VALUE, ALL));
+        2: void'(push_read(REG_CTRL, 32'h1, background_ctrl_check ? 32'h1 : 32'h0));
+        default: void'(push_read(REG_STATUS, '0, '0));
+      endcase
+      background_step++;
+    end
+  end
+
+  // run steps
+  task automatic power_on(input bit probe_status);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (8) @(posedge hclk);
+    #(0.9);
+    hresetn = 1'b1;
+    repeat (8) @(posedge hclk);
+    started = 1'b1;
+    if (probe_status) begin
+      ahb_poll(REG_STATUS, STATUS_CORE_IN_RESET | STATUS_CORE_RESET_SEEN, STATUS_CORE_IN_RESET | STATUS_CORE_RESET_SEEN, "STATUS while only the core is in reset");
+      ahb_expect(REG_ID, ID_VALUE, ALL, "ID while the core is in reset");
+    end
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    repeat (8) @(posedge core_clk);
+    sink_mode = SINK_READY;
+    if (probe_status)
+      ahb_poll(REG_STATUS, 32'h0, STATUS_CORE_IN_RESET, "STATUS after the core reset ends");
+  endtask
+
+  task automatic wait_tiles(input int target, input string what);
+    int cycles;
+    cycles = 0;
+    while (tiles_done < target) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > TILE_TIMEOUT)
+        give_up($sformatf("%s: %0d of %0d solution packets ended after %0d core cycles", what, tiles_done, target, TILE_TIMEOUT));
+    end
+  endtask
+
+  task automatic wait_accepted(input int target, input string what);
+    int cycles;
+    cycles = 0;
+    while (mat_accepted < target) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > TILE_TIMEOUT)
+        give_up($sformatf("%s: matrix beats stopped at %0d of %0d", what, mat_accepted, target));
+    end
+  endtask
+
+  task automatic expect_blocked(input int cycles, input string what);
+    int accepted_before;
+    int ready_before;
+    int offered;
+    accepted_before = mat_accepted;
+    ready_before = mat_ready_edges;
+    offered = 0;
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (mat_tvalid)
+        offered++;
+    end
+    if (offered == 0)
+      mismatch($sformatf("%s: bench offered no beat while checking that tiles are held", what));
+    if (mat_accepted != accepted_before)
+      mismatch($sformatf("%s: %0d matrix beats accepted while the engine is disabled", what, mat_accepted - accepted_before));
+    if (mat_ready_edges != ready_before)
+      mismatch($sformatf("%s: mat_tready high on %0d edges while the engine is disabled and idle", what, mat_ready_edges - ready_before));
+  endtask
+
+  task automatic wait_events(input string what);
+    ahb_poll(REG_STATUS, 32'h0, STATUS_PENDING, {what, ": event handshakes"});
+  endtask
+
+  task automatic check_totals(input int tiles, input int updates, input int error, input string what);
+    ahb_poll(REG_TILES, tiles, ALL, {what, ": TILES"});
+    ahb_expect(REG_ERROR, error, ALL, {what, ": ERROR"});
+    ahb_expect(REG_UPDATES, updates, ALL, {what, ": UPDATES"});
+  endtask
+
+  task automatic clear_all(input string what);
+    ahb_write(REG_EVENT, EVENT_CLEAR_ERROR | EVENT_CLEAR_COUNTERS);
+    wait_events(what);
+    ahb_poll(REG_TILES, 0, ALL, {what, ": TILES after CLEAR_COUNTERS"});
+    ahb_poll(REG_UPDATES, 0, ALL, {what, ": UPDATES after CLEAR_COUNTERS"});
+    ahb_poll(REG_SOLVE_CYCLES, 0, ALL, {what, ": SOLVE_CYCLES after CLEAR_COUNTERS"});
+    ahb_poll(REG_ERROR, 0, ALL, {what, ": ERROR after CLEAR_ERROR"});
+  endtask
+
+  task automatic enable_engine();
+    ahb_write(REG_CTRL, 32'h1);
+  endtask
+
+  // registers after one tile, counted from a cleared state
+  task automatic tile_registers(input int chunk, input int record, input string what);
+    logic [31:0] cycles;
+    check_totals(1, record_updates(record), record_error(record), what);
+    ahb_read(REG_SOLVE_CYCLES, cycles);
+    if (record_rejected(record)) begin
+      if (cycles != 0)
+        mismatch($sformatf("%s: SOLVE_CYCLES %0d after a rejected tile, expected 0", what, cycles));
+    end else begin
+      ahb_expect(REG_TILE, tile_register_value(chunk), ALL, {what, ": TILE"});
+      if (cycles == 0 || cycles > 32'(last_tile_cycles + 2))
+        mismatch($sformatf("%s: SOLVE_CYCLES %0d against %0d cycles at the ports", what, cycles, last_tile_cycles));
+      if (sink_mode == SINK_READY && drive_gap == 0 && int'(cycles) + 40 < last_tile_cycles)
+        mismatch($sformatf("%s: SOLVE_CYCLES %0d against %0d cycles at the ports", what, cycles, last_tile_cycles));
+    end
+    clear_all(what);
+  endtask
+
+  task automatic run_tile(input int chunk, input int record, input string label);
+    int target;
+    target = tiles_done + 1;
+    expect_tile(record, KIND_RECORD, label);
+    drive_chunk(chunk);
+    wait_tiles(target, label == "" ? $sformatf("%s tile %0d", case_name, record) : label);
+  endtask
+
+  task automatic run_tile_checked(input int chunk, input int record, input string label);
+    string what;
+    what = label == "" ? $sformatf("%s tile %0d", case_name, record) : label;
+    run_tile(chunk, record, label);
+    $display("%s: %0d pairs, error %0d, %0d updates, %0d cycles from matrix tlast to solution tlast",
+             what, record_pairs(record), record_error(record), record_updates(record), last_tile_cycles);
+    tile_registers(chunk, record, what);
+  endtask
+
+  task automatic send_dropped(input int chunk);
+    int target;
+    target = mat_accepted + chunk_beats(chunk);
+    drive_chunk(chunk);
+    wait_accepted(target, $sformatf("%s beats %0d to %0d, which the loader must drop", case_name, chunk_first[chunk], chunk_last[chunk]));
+    repeat (100) @(posedge core_clk);
+    $display("%s beats %0d to %0d: dropped without a solution packet", case_name, chunk_first[chunk], chunk_last[chunk]);
+  endtask
+
+  task automatic run_case_tiles(input int first_chunk);
+    for (int c = first_chunk; c < case_chunks; c++)
+      if (chunk_record[c] < 0)
+        send_dropped(c);
+      else
+        run_tile_checked(c, chunk_record[c], "");
+  endtask
+
+  // all tiles back to back, registers checked once at the end
+  task automatic run_case_stream();
+    int updates;
+    int error;
+    int target;
+    updates = 0;
+    error = 0;
+    target = tiles_done + case_records;
+    for (int c = 0; c < case_chunks; c++) begin
+      drive_chunk(c);
+      if (chunk_record[c] >= 0) begin
+        expect_tile(chunk_record[c], KIND_RECORD, "");
+        updates += record_updates(chunk_record[c]);
+        if (error == 0)
+          error = record_error(chunk_record[c]);
+      end
+    end
+    wait_tiles(target, $sformatf("%s, %0d tiles back to back", case_name, case_records));
+    check_totals(case_records, updates, error, {case_name, " stream"});
+  endtask
+
+  function automatic real mid_cycle(input real when);
+    real phase;
+    real half;
+    half = core_period / 2.0;
+    phase = when - half * $floor(when / half);
+    if (phase < 0.1 || phase > half - 0.1)
+      return when + 0.2;
+    return when;
+  endfunction
+
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+    reset_epoch++;
+    cut_tiles();
+  endtask
+
+  task automatic release_core_reset(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #(core_period * 0.61);
+    if (!mat_tvalid)
+      mismatch("bench offered no matrix beat in the first cycle after the core reset");
+    if (!sol_tready)
+      mismatch("bench held sol_tready low in the first cycle after the core reset");
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic require_good_tile(input int record);
+    if (record_error(record) != 0 || record_pairs(record) < 8)
+      give_up($sformatf("%s tile %0d must solve without error and hold at least 8 rows", case_name, record));
+  endtask
+
+  // workload
+  task automatic run_workload();
+    int figure;
+    power_on(1'b0);
+    enable_engine();
+    require_good_tile(0);
+    if (record_updates(0) != 2048)
+      mismatch($sformatf("workload record gives %0d updates, expected 2048", record_updates(0)));
+    run_tile(0, 0, "");
+    figure = 1000 * record_updates(0) / last_tile_cycles;
+    $display("workload: %0d updates in %0d cycles from matrix tlast to solution tlast", record_updates(0), last_tile_cycles);
+    $display("FIGURE updates_per_kcycle %0d", figure);
+    if (figure < 2600)
+      mismatch($sformatf("updates_per_kcycle %0d is below 2600", figure));
+    tile_registers(0, 0, "workload tile 0");
+    run_case_tiles(1);
+  endtask
+
+  // back-pressure on both streams
+  task automatic run_backpressure();
+    int beats_before;
+    power_on(1'b0);
+    enable_engine();
+    drive_gap = 30;
+    sink_mode = SINK_RANDOM;
+    fork
+      begin
+        run_case_stream();
+      end
+      begin
+        while (sol_accepted == 0)
+          @(posedge core_clk);
+        sink_mode = SINK_TOGGLE;
+        beats_before = sol_accepted;
+        repeat (400) @(posedge core_clk);
+        if (sol_accepted - beats_before < 10)
+          mismatch($sformatf("only %0d solution beats moved while sol_tready toggled", sol_accepted - beats_before));
+        $display("backpressure: %0d solution beats while sol_tready toggled every cycle", sol_accepted - beats_before);
+        sink_mode = SINK_RANDOM;
+      end
+    join
+  endtask
+
+  // error codes, one tile at a time
+  task automatic run_malformed();
+    power_on(1'b0);
+    enable_engine();
+    drive_gap = 10;
+    run_case_tiles(0);
+  endtask
+
+  // register map and events
+  task automatic run_registers();
+    int diagonal_chunk;
+    int diagonal_record;
+    int aborted_record;
+    int zero_chunk;
+    int zero_record;
+    int wide_chunk;
+    int wide_record;
+    int dense_chunk;
+    int dense_record;
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    logic [11:0] tag;
+    logic [11:0] unmapped [8] = '{12'h024, 12'h028, 12'h040, 12'h0FC, 12'h100, 12'h404, 12'h800, 12'hFFC};
+    craft_diagonal(512, diagonal_chunk, diagonal_record);
+    aborted_record = append_record(0, 13, 0);
+    craft_bad_header(0, 0, 1, zero_chunk, zero_record);
+    craft_bad_header(600, 0, 2, wide_chunk, wide_record);
+    craft_bad_header(8, 2049, 3, dense_chunk, dense_record);
+    power_on(1'b1);
+
+    // reset values
+    ahb_expect(REG_ID, ID_VALUE, ALL, "ID");
+    address_and_size: begin
+      ahb_request_t request;
+      request = ahb_request(1'b0, 12'h001, '0);
+      request.size = 3'b000;
+      request.check = 1'b1;
+      request.expect_value = ID_VALUE;
+      request.expect_mask = ALL;
+      void'(ahb_push(request));
+      request.addr = 12'h002;
+      request.size = 3'b001;
+      void'(ahb_push(request));
+      request.addr = 12'h003;
+      request.size = 3'b000;
+      tag = ahb_push(request);
+    end
+    ahb_wait(tag);
+    ahb_expect(REG_CTRL, 0, ALL, "CTRL after reset");
+    ahb_expect(REG_EVENT, 0, ALL, "EVENT reads 0");
+    ahb_expect(REG_STATUS, STATUS_CORE_RESET_SEEN, ALL, "STATUS after reset");
+    ahb_write(REG_STATUS, 32'h0);
+    ahb_expect(REG_STATUS, STATUS_CORE_RESET_SEEN, ALL, "STATUS after writing 0 to CORE_RESET_SEEN");
+    ahb_write(REG_STATUS, STATUS_CORE_RESET_SEEN);
+    ahb_expect(REG_STATUS, 0, ALL, "STATUS after writing 1 to CORE_RESET_SEEN");
+    ahb_expect(REG_ERROR, 0, ALL, "ERROR after reset");
+    ahb_expect(REG_SOLVE_CYCLES, 0, ALL, "SOLVE_CYCLES after reset");
+    ahb_expect(REG_UPDATES, 0, ALL, "UPDATES after reset");
+    ahb_expect(REG_TILES, 0, ALL, "TILES after reset");
+    foreach (unmapped[i])
+      ahb_expect(unmapped[i], 0, ALL, "unmapped address");
+
+    // disabled engine holds the first tile
+    require_good_tile(0);
+    expect_tile(0, KIND_RECORD, "held until ENABLE");
+    drive_chunk(0);
+    expect_blocked(300, "after reset");
+    ahb_write(REG_CTRL, ALL);
+    ahb_expect(REG_CTRL, 32'h1, ALL, "CTRL after writing all ones");
+    wait_tiles(1, "first tile after ENABLE");
+    tile_registers(0, 0, "registers tile 0");
+
+    // read-only registers and unmapped writes change nothing
+    run_tile(0, 0, "read-only checks");
+    check_totals(1, record_updates(0), record_error(0), "before read-only writes");
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_ERROR, ALL);
+    ahb_write(REG_TILE, ALL);
+    ahb_write(REG_SOLVE_CYCLES, 32'h0);
+    ahb_write(REG_UPDATES, 32'h0);
+    ahb_write(REG_TILES, 32'h0);
+    ahb_write(12'h024, ALL);
+    ahb_write(12'h404, 32'h0);
+    ahb_write(12'h408, ALL);
+    ahb_write(12'h808, ALL);
+    ahb_write(12'hC08, ALL);
+    repeat (40) @(posedge hclk);
+    ahb_expect(REG_ID, ID_VALUE, ALL, "ID after writes");
+    ahb_expect(REG_CTRL, 32'h1, ALL, "CTRL after writes elsewhere");
+    ahb_expect(REG_TILE, tile_register_value(0), ALL, "TILE after writes");
+    wait_events("after writes to unmapped addresses");
+    check_totals(1, record_updates(0), record_error(0), "after read-only and unmapped writes");
+    clear_all("after read-only writes");
+
+    // back-to-back transfers
+    void'(push_write(REG_CTRL, 32'h0));
+    void'(push_read(REG_CTRL, 32'h0, ALL));
+    void'(push_write(REG_CTRL, 32'h1));
+    void'(push_read(REG_CTRL, 32'h1, ALL));
+    void'(push_read(REG_ID, ID_VALUE, ALL));
+    void'(push_read(REG_ID, ID_VALUE, ALL));
+    void'(push_write(12'h030, ALL));
+    void'(push_read(REG_CTRL, 32'h1, ALL));
+    void'(push_read(REG_EVENT, 32'h0, ALL));
+    void'(push_write(REG_CTRL, 32'h0));
+    void'(push_write(REG_CTRL, 32'h1));
+    tag = push_read(REG_CTRL, 32'h1, ALL);
+    ahb_wait(tag);
+
+    // wait states of another slave, idle cycles and a two-beat burst
+    void'(push_other(1'b1, 12'h100, 2));
+    void'(push_read(REG_CTRL, 32'h1, ALL));
+    void'(push_other(1'b0, 12'h104, 3));
+    void'(push_write(REG_CTRL, 32'h0));
+    void'(push_other(1'b0, 12'h108, 1));
+    void'(push_read(REG_CTRL, 32'h0, ALL));
+    void'(push_write(REG_CTRL, 32'h1));
+    push_idle(1'b1, 1'b1, REG_CTRL);
+    push_idle(1'b1, 1'b1, REG_CTRL);
+    void'(push_read(REG_CTRL, 32'h1, ALL));
+    void'(push_other(1'b0, 12'h10C, 0));
+    void'(push_read(REG_ID, ID_VALUE, ALL));
+    burst: begin
+      ahb_request_t request;
+      request = ahb_request(1'b0, REG_ERROR, '0);
+      request.check = 1'b1;
+      request.expect_value = 32'h0;
+      request.expect_mask = ALL;
+      void'(ahb_push(request));
+      request.addr = REG_TILE;
+      request.trans = 2'b11;
+      request.expect_mask = 32'h0;
+      void'(ahb_push(request));
+    end
+    void'(push_other(1'b1, 12'h110, 2));
+    tag = push_read(REG_CTRL, 32'h1, ALL);
+    ahb_wait(tag);
+
+    // abort while loading
+    drive_hold_at = mat_accepted + 40;
+    expect_tile(aborted_record, KIND_RECORD, "aborted while loading");
+    drive_chunk(diagonal_chunk);
+    ahb_poll(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_SOLVING, "STATUS while loading");
+    ahb_poll(REG_TILE, tile_register_value(diagonal_chunk), ALL, "TILE while loading");
+    ahb_write(REG_EVENT, EVENT_ABORT);
+    wait_events("abort while loading");
+    drive_hold_at = NO_LIMIT;
+    wait_tiles(tiles_done + 1, "tile aborted while loading");
+    tile_registers(diagonal_chunk, aborted_record, "abort while loading");
+
+    // abort while solving, with the solution stream stalled
+    sink_mode = SINK_LOW;
+    expect_tile(diagonal_record, KIND_ABORTED_SOLVE, "aborted while solving");
+    drive_chunk(diagonal_chunk);
+    ahb_poll(REG_STATUS, STATUS_BUSY | STATUS_SOLVING, STATUS_BUSY | STATUS_SOLVING, "STATUS while solving");
+    ahb_read(REG_SOLVE_CYCLES, first_count);
+    repeat (40) @(posedge hclk);
+    ahb_read(REG_SOLVE_CYCLES, second_count);
+    if (first_count == 0 || second_count <= first_count)
+      mismatch($sformatf("SOLVE_CYCLES read %0d then %0d during a stalled solve", first_count, second_count));
+    ahb_write(REG_EVENT, EVENT_ABORT);
+    wait_events("abort while solving");
+    sink_mode = SINK_READY;
+    wait_tiles(tiles_done + 1, "tile aborted while solving");
+    ahb_poll(REG_STATUS, 32'h0, STATUS_BUSY | STATUS_SOLVING, "STATUS after an aborted solve");
+    check_totals(1, 0, 13, "abort while solving");
+    clear_all("abort while solving");
+
+    // abort while idle has no effect
+    ahb_write(REG_EVENT, EVENT_ABORT);
+    wait_events("abort while idle");
+    run_tile_checked(diagonal_chunk, diagonal_record, "diagonal tile after an abort while idle");
+
+    // ENABLE cleared while loading ends the engine after that tile
+    drive_hold_at = mat_accepted + 40;
+    expect_tile(diagonal_record, KIND_RECORD, "ENABLE cleared while loading");
+    drive_chunk(diagonal_chunk);
+    ahb_poll(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_SOLVING, "STATUS while loading");
+    ahb_write(REG_CTRL, 32'h0);
+    repeat (8) @(posedge hclk);
+    drive_hold_at = NO_LIMIT;
+    wait_tiles(tiles_done + 1, "tile loading when ENABLE was cleared");
+    expect_tile(diagonal_record, KIND_RECORD, "held until ENABLE is set again");
+    drive_chunk(diagonal_chunk);
+    expect_blocked(300, "after ENABLE was cleared");
+    ahb_expect(REG_CTRL, 32'h0, ALL, "CTRL after clearing ENABLE");
+    enable_engine();
+    wait_tiles(tiles_done + 1, "tile after ENABLE is set again");
+    check_totals(2, 0, 0, "two diagonal tiles");
+    clear_all("two diagonal tiles");
+
+    // first error wins until CLEAR_ERROR, counters clear on their own event
+    run_tile(zero_chunk, zero_record, "zero rows");
+    check_totals(1, 0, 1, "zero rows");
+    run_tile(wide_chunk, wide_record, "513 rows or more");
+    check_totals(2, 0, 1, "second error after zero rows");
+    ahb_write(REG_EVENT, EVENT_CLEAR_ERROR);
+    wait_events("CLEAR_ERROR");
+    ahb_poll(REG_ERROR, 0, ALL, "ERROR after CLEAR_ERROR");
+    ahb_expect(REG_TILES, 2, ALL, "TILES after CLEAR_ERROR");
+    run_tile(dense_chunk, dense_record, "2049 nonzeros");
+    check_totals(3, 0, 3, "nonzero limit");
+    ahb_write(REG_EVENT, EVENT_CLEAR_COUNTERS);
+    wait_events("CLEAR_COUNTERS");
+    ahb_poll(REG_TILES, 0, ALL, "TILES after CLEAR_COUNTERS");
+    ahb_expect(REG_ERROR, 3, ALL, "ERROR after CLEAR_COUNTERS");
+    ahb_write(REG_EVENT, EVENT_CLEAR_ERROR);
+    wait_events("CLEAR_ERROR");
+    ahb_poll(REG_ERROR, 0, ALL, "ERROR after CLEAR_ERROR");
+
+    run_case_tiles(1);
+  endtask
+
+  // core reset alone
+  task automatic core_reset_mid_load();
+    int target;
+    require_good_tile(0);
+    sink_mode = SINK_RANDOM;
+    background_ctrl_check = 1'b1;
+    background_on = 1'b1;
+    status_saw_core_in_reset = 1'b0;
+    expect_tile(0, KIND_RECORD, "cut by a core reset while loading");
+    target = mat_accepted + chunk_beats(0) / 2;
+    drive_chunk(0);
+    wait_accepted(target, "loading before a core reset");
+    assert_core_reset();
+    status_saw_core_in_reset = 1'b0;
+    expect_tile(0, KIND_RECORD, "sent again after a core reset while loading");
+    drive_chunk(0);
+    target = tiles_done + 1;
+    repeat (20) @(posedge core_clk);
+    sink_mode = SINK_READY;
+    release_core_reset(12);
+    wait_tiles(target, "tile after a core reset while loading");
+    finish_core_reset_checks("core reset while loading");
+  endtask
+
+  task automatic core_reset_mid_solve();
+    int target;
+    int ended;
+    sink_mode = SINK_RANDOM;
+    background_ctrl_check = 1'b1;
+    background_on = 1'b1;
+    expect_tile(0, KIND_RECORD, "cut by a core reset while solving");
+    ended = tiles_done;
+    drive_chunk(0);
+    drive_chunk(0);
+    while (!(tile_open && tile_pairs >= record_pairs(0) / 4) && tiles_done == ended)
+      @(negedge core_clk);
+    if (tiles_done != ended)
+      mismatch("reset_tile ended before a core reset could be applied while solving");
+    assert_core_reset();
+    status_saw_core_in_reset = 1'b0;
+    expect_tile(0, KIND_RECORD, "sent again after a core reset while solving");
+    target = tiles_done + 1;
+    repeat (20) @(posedge core_clk);
+    sink_mode = SINK_READY;
+    release_core_reset(12);
+    wait_tiles(target, "tile after a core reset while solving");
+    finish_core_reset_checks("core reset while solving");
+  endtask
+
+  task automatic finish_core_reset_checks(input string what);
+    background_on = 1'b0;
+    ahb_drain();
+    background_ctrl_check = 1'b0;
+    if (!status_saw_core_in_reset)
+      mismatch($sformatf("%s: STATUS.CORE_IN_RESET never read as 1 during the reset", what));
+    ahb_expect(REG_CTRL, 32'h1, ALL, {what, ": CTRL"});
+    ahb_expect(REG_STATUS, STATUS_CORE_RESET_SEEN, STATUS_CORE_RESET_SEEN | STATUS_CORE_IN_RESET, {what, ": STATUS"});
+    check_totals(1, record_updates(0), 0, {what, ", counters from the reset on"});
+    ahb_write(REG_STATUS, STATUS_CORE_RESET_SEEN);
+    ahb_expect(REG_STATUS, 32'h0, STATUS_CORE_RESET_SEEN, {what, ": STATUS after clearing CORE_RESET_SEEN"});
+    clear_all(what);
+  endtask
+
+  // a core reset at some step of an abort handshake started while idle
+  task automatic core_reset_in_abort(input int step);
+    real offset;
+    real landing;
+    real assert_time;
+    int hold;
+    int target;
+    string what;
+    logic [11:0] tag;
+    offset = -4.0 + 1.45 * step;
+    hold = 4 + step % 4;
+    if (offset < 0.0)
+      hold += int'($ceil(-offset / core_period));
+    what = $sformatf("core reset %0.2f ns from the ABORT write", offset);
+    sink_mode = SINK_READY;
+    @(posedge hclk);
+    landing = $realtime + 3.0 * hclk_period;
+    #(1.0);
+    tag = push_write(REG_EVENT, EVENT_ABORT);
+    assert_time = mid_cycle(landing + offset);
+    #(assert_time - $realtime);
+    core_rst_n = 1'b0;
+    reset_epoch++;
+    cut_tiles();
+    expect_tile(0, KIND_RECORD, what);
+    drive_chunk(0);
+    target = tiles_done + 1;
+    repeat (hold) @(posedge core_clk);
+    #(core_period * 0.55);
+    core_rst_n = 1'b1;
+    ahb_wait(tag);
+    if (ahb_state[tag] != AHB_DONE || ahb_done_time[tag] - landing > 0.001 || landing - ahb_done_time[tag] > 0.001)
+      mismatch($sformatf("%s: bench write of ABORT landed at %0.3f ns, planned %0.3f ns", what, ahb_done_time[tag], landing));
+    wait_tiles(target, what);
+    wait_events(what);
+    check_totals(1, record_updates(0), 0, what);
+  endtask
+
+  task automatic run_core_reset();
+    power_on(1'b0);
+    enable_engine();
+    run_case_tiles(0);
+    core_reset_mid_load();
+    core_reset_mid_solve();
+    for (int step = 0; step < 24; step++)
+      core_reset_in_abort(step);
+    ahb_expect(REG_CTRL, 32'h1, ALL, "CTRL after the core resets");
+    clear_all("after the abort sweep");
+    run_case_tiles(0);
+  endtask
+
+  // fabric reset alone
+  task automatic fabric_reset_mid_load(input int tiles_before);
+    int target;
+    int accepted_at_reset;
+    logic [11:0] pending;
+    logic [11:0] first;
+    sink_mode = SINK_RANDOM;
+    background_ctrl_check = 1'b1;
+    background_on = 1'b1;
+    expect_tile(0, KIND_RECORD, "loading across a fabric reset");
+    target = mat_accepted + chunk_beats(0) / 2;
+    drive_chunk(0);
+    wait_accepted(target, "loading before a fabric reset");
+    background_on = 1'b0;
+    ahb_drain();
+    background_ctrl_check = 1'b0;
+
+    // the write in its data phase when hresetn falls must not take effect
+    pending = push_write(REG_EVENT, EVENT_ABORT | EVENT_CLEAR_ERROR | EVENT_CLEAR_COUNTERS);
+    while (!(data_valid && data_stage.tag == pending))
+      @(negedge hclk);
+    #(0.2);
+    hresetn = 1'b0;
+    accepted_at_reset = mat_accepted;
+    repeat (5) @(posedge hclk);
+    first = ahb_push('{write: 1'b1, staged: 1'b1, trans: 2'b10, size: 3'b010, addr: REG_CTRL, data: 32'h1, default: '0});
+    @(posedge hclk);
+    #(0.8);
+    hresetn = 1'b1;
+    if (mat_accepted == accepted_at_reset)
+      mismatch("no matrix beat accepted during the fabric reset, so the tile in progress stalled");
+    if (ahb_state[pending] != AHB_ABANDONED)
+      mismatch("bench: the EVENT write was not in its data phase when hresetn fell");
+
+    // the write presented as hresetn rises, sampled on the first edge after it
+    ahb_wait(first);
+    if (ahb_state[first] != AHB_DONE || ahb_accept_edge[first] != 0)
+      mismatch($sformatf("CTRL write after the fabric reset: state %0d, address phase on edge %0d after release",
+                         ahb_state[first], ahb_accept_edge[first] + 1));
+    ahb_expect(REG_CTRL, 32'h1, ALL, "CTRL written in the first cycle after the fabric reset");
+    ahb_expect(REG_STATUS, 32'h0, STATUS_CORE_RESET_SEEN | STATUS_CORE_IN_RESET, "STATUS after the fabric reset");
+    wait_tiles(tiles_done + 1, "tile loading across a fabric reset");
+    sink_mode = SINK_READY;
+    run_tile(0, 0, "first tile after the fabric reset");
+    check_totals(tiles_before + 2, (tiles_before + 2) * record_updates(0), 0, "fabric reset while loading");
+  endtask
+
+  task automatic fabric_reset_mid_solve(input int tiles_before);
+    int ended;
+    logic [11:0] pending;
+    sink_mode = SINK_RANDOM;
+    expect_tile(0, KIND_RECORD, "solving across a fabric reset");
+    ended = tiles_done;
+    drive_chunk(0);
+    while (!(tile_open && tile_pairs >= record_pairs(0) / 4) && tiles_done == ended)
+      @(negedge core_clk);
+    if (tiles_done != ended)
+      mismatch("reset_tile ended before a fabric reset could be applied while solving");
+
+    // a read in its wait state when hresetn falls is abandoned
+    pending = push_read(REG_STATUS, '0, '0);
+    while (!(data_valid && data_stage.tag == pending))
+      @(negedge hclk);
+    #(0.2);
+    hresetn = 1'b0;
+    repeat (5) @(posedge hclk);
+    #(1.1);
+    hresetn = 1'b1;
+    if (ahb_state[pending] != AHB_ABANDONED)
+      mismatch("bench: the STATUS read was not in its data phase when hresetn fell");
+    wait_tiles(tiles_done + 1, "tile solving across a fabric reset");
+
+    // the next tile waits for ENABLE
+    sink_mode = SINK_READY;
+    expect_tile(0, KIND_RECORD, "held after a fabric reset until ENABLE");
+    drive_chunk(0);
+    expect_blocked(400, "after a fabric reset");
+    ahb_expect(REG_CTRL, 32'h0, ALL, "CTRL after a fabric reset");
+    ahb_expect(REG_STATUS, 32'h0, STATUS_CORE_RESET_SEEN | STATUS_CORE_IN_RESET, "STATUS after a fabric reset");
+    enable_engine();
+    wait_tiles(tiles_done + 1, "tile after ENABLE following a fabric reset");
+    check_totals(tiles_before + 2, (tiles_before + 2) * record_updates(0), 0, "fabric reset while solving");
+  endtask
+
+  task automatic fabric_reset_then_event();
+    logic [11:0] tag;
+    @(posedge hclk);
+    #(0.9);
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+
+    // another slave is addressed on the first edge, so ahb_hready comes from it when the write is sampled
+    void'(ahb_push('{write: 1'b0, other: 1'b1, staged: 1'b1, trans: 2'b10, size: 3'b010, addr: 12'h200,
+                     check: 1'b1, expect_value: other_value(12'h200), expect_mask: ALL, default: '0}));
+    tag = push_write(REG_EVENT, EVENT_CLEAR_COUNTERS);
+    @(posedge hclk);
+    #(1.3);
+    hresetn = 1'b1;
+    ahb_wait(tag);
+    if (ahb_state[tag] != AHB_DONE || ahb_accept_edge[tag] != 1)
+      mismatch($sformatf("EVENT write after the fabric reset: state %0d, address phase on edge %0d after release",
+                         ahb_state[tag], ahb_accept_edge[tag] + 1));
+    wait_events("CLEAR_COUNTERS written in the second cycle after the fabric reset");
+    ahb_poll(REG_TILES, 0, ALL, "TILES after CLEAR_COUNTERS in the second cycle after the fabric reset");
+    ahb_expect(REG_UPDATES, 0, ALL, "UPDATES after CLEAR_COUNTERS in the second cycle after the fabric reset");
+    ahb_expect(REG_CTRL, 32'h0, ALL, "CTRL after a fabric reset");
+    enable_engine();
+    run_tile(0, 0, "after the fabric reset at idle");
+    check_totals(1, record_updates(0), 0, "after the fabric reset at idle");
+    clear_all("after the fabric reset at idle");
+  endtask
+
+  // a fabric reset at some step of an abort handshake started while idle
+  task automatic fabric_reset_in_abort(input int step);
+    real offsets [7] = '{-1.6, 0.6, 1.9, 3.1, 5.7, 8.4, 11.1};
+    real offset;
+    real landing;
+    string what;
+    logic [11:0] tag;
+    offset = offsets[step];
+    what = $sformatf("fabric reset %0.2f ns from the ABORT write", offset);
+    @(posedge hclk);
+    landing = $realtime + 3.0 * hclk_period;
+    #(1.0);
+    tag = push_write(REG_EVENT, EVENT_ABORT);
+    #(landing + offset - $realtime);
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #(0.7);
+    hresetn = 1'b1;
+    ahb_wait(tag);
+    wait_events(what);
+    ahb_expect(REG_CTRL, 32'h0, ALL, {what, ": CTRL"});
+    enable_engine();
+    run_tile(0, 0, what);
+    check_totals(1, record_updates(0), 0, what);
+    clear_all(what);
+  endtask
+
+  task automatic run_fabric_reset();
+    power_on(1'b0);
+    enable_engine();
+    require_good_tile(0);
+    run_case_tiles(0);
+    run_tile(0, 0, "before the fabric resets");
+    fabric_reset_mid_load(1);
+    fabric_reset_mid_solve(3);
+    clear_all("after fabric resets in traffic");
+    fabric_reset_then_event();
+    for (int step = 0; step < 7; step++)
+      fabric_reset_in_abort(step);
+    run_case_tiles(0);
+  endtask
+
+  task automatic end_of_run();
+    repeat (300) @(posedge core_clk);
+    if (!driver_idle())
+      mismatch("matrix beats left unsent at the end of the run");
+    if (expect_record.size() != 0)
+      mismatch($sformatf("%0d expected solution packets never ended", expect_record.size()));
+    finish_run();
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = (test_name == "core_reset" || test_name == "fabric_reset") ? "reset_tile" : test_name;
+    hclk_offset = 0.37 + 0.11 * (seed % 7);
+    random_state[DRIVE_RANDOM] = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
+    random_state[SINK_RANDOM_STREAM] = 32'h7F4A_7C15 ^ (32'(seed) * 32'hC2B2_AE35);
+    run_name = $sformatf("test=%s seed=%0d", test_name, seed);
+    load_case(case_name);
+    clocks_on = 1'b1;
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "diagonal": begin
+        power_on(1'b0);
+        enable_engine();
+        run_case_stream();
+      end
+      "chain", "full", "star", "single_columns", "bank_conflict": begin
+        power_on(1'b0);
+        enable_engine();
+        run_case_tiles(0);
+      end
+      "malformed": run_malformed();
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      default: give_up({"unknown test ", test_name});
+    endcase
+    end_of_run();
+  end
+
+endmodule
