@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started. The review worked
 concrete cases through the plan cycle by cycle, recomputed its budgets, and kept only faults that a
 failing case could show. A second review of the revised plan found four more cases (R2-1 to R2-4).
-The fixes below are part of the specification, and each row names the testbench run or flow run that
-covers it.
+The fixes below are part of the specification, and each row names the testbench run or flow run
+that covers it. A run is named by its testbench test name, and a covering test or run that is not
+yet in place is marked pending.
 
 .. list-table::
    :header-rows: 1
@@ -32,14 +33,17 @@ covers it.
        updates a cycle against the goal of 2.6.
      - serious
      - The window is counted in valid slots, 16 per walker, and slots leave one at a time. A walker
-       reads the next column's entry while the current column streams.
+       issues a word only while its window, its word in flight and the new word fit in 16, and it
+       reads the next column's entry while the current column streams. Candidates of the two
+       walkers for one bank are ordered by age.
      - Model throughput on the workload tile (at least 2,800) in the runs record, bench run workload
    * - DR-3
      - Column 5 in slot 3 has only L(9,5). While L(9,5) reads slot 3 in D1, the slot is freed and
        solve lane 1 writes x(7) into it, and the bypass gives row 9 the product L(9,5) x(7).
      - serious
      - A registered release bit frees a slot one cycle after its walk has ended and its last nonzero
-       has left D1.
+       has left D1. With slots granted in S3 and written in S6, a pending bit keeps a granted slot
+       from counting as done on the pointers of its previous column.
      - Bench run single_columns, RTL assertion that no slot is written while a lane reads it
    * - DR-4
      - Choosing the lane count whose size is nearest 48,000 cells would pick three lanes if four
@@ -53,8 +57,9 @@ covers it.
      - With ``sol_tready`` registered before use, the output register advances on the previous
        cycle's ready, so a rising ready repeats a beat and a falling ready loses one.
      - serious
-     - ``sol_tready`` drives the output register's load enable directly, and a registered copy
-       drives the skid and stall logic.
+     - ``sol_tready`` drives the output register's load enable and the next state of ``sol_tvalid``
+       and of the stall flop directly. A beat that the output register cannot take waits in one
+       skid entry, and the stall is high exactly while it does.
      - Bench run backpressure, with ``sol_tready`` toggling every cycle in one stretch
    * - DR-6
      - After a core reset in mid-load, with the producer holding its beat, the loader reads column
@@ -82,14 +87,14 @@ covers it.
      - The reset synchronizers assert at once and clear ``mat_tready`` and ``sol_tvalid``
        asynchronously, and those flops stay off the chains. The AHB part of this fix was replaced by
        R2-3.
-     - Bench runs core_reset and fabric_reset, four-state reset simulation
+     - Bench runs core_reset and fabric_reset, four-state reset simulation pending
    * - DR-9
      - A 256x128 memory (84 um) stacked with a column table (42 um) in the west needs 126 um, which
        leaves 6 um in a 132 um core and does not fit the 124 um core of 5,800 um2 of cells.
      - serious
      - The column tables move to the north edge in the north-east, beside the ready queue and solve
        lanes that read them. The outline is derived after LANES is set, with scan flops in.
-     - Trial floorplan and placement run in the runs record, floorplan check in CI
+     - Trial floorplan and placement run pending, floorplan check in CI pending
    * - DR-10
      - Row 4 has L(4,0) to L(4,3), all in bank 0, and rows 0 to 3 are ready. Holding the row for the
        whole D0 to D6 flight spaces its updates eight cycles apart, which cut the model from 2.36 to
@@ -109,23 +114,25 @@ covers it.
        times the estimate.
      - moderate
      - None to the locked limit, which is a ceiling against runaway synthesis because settings alone
-       move the count by about half. The count is tracked against 48,000 and the planned size is
-       corrected to it.
-     - First synthesis cell table in the runs record, README targets table
+       move the count by about half. The count is tracked against the planned size, which is
+       corrected to the measured count.
+     - First synthesis cell table in the runs record, README targets table pending
    * - R2-1
      - Because columns needed only increasing order, a host could omit empty columns, and tile B's
        missing column 5 would use the start and length left by tile A.
      - serious
-     - Each column from 0 to rows - 1 has a column slot, length 0 allowed, and a gap is
-       COLUMN_ORDER.
-     - Bench run diagonal, a full tile followed by a diagonal-only tile
+     - Each column from 0 to rows - 1 has a column slot, length 0 allowed. A gap, or columns still
+       missing on the expected last beat, is COLUMN_ORDER and rejects the tile.
+     - Bench runs diagonal (a full tile followed by a diagonal-only tile) and malformed (a skipped
+       column)
    * - R2-2
      - Row 1 is sent with in-degree 0 although L(1,0) exists. Both rows solve at once, the
        ``sol_tlast`` beat leaves, and the late update of row 1 lands after the next tile's row
        records.
      - serious
-     - The final beat waits until all rows are solved and the pipeline is empty, which keeps the
-       underflow in its own tile.
+     - The final beat waits until the walkers, their windows, the update lanes, the ready path and
+       the solve lanes are empty, which keeps the late update and its INDEGREE_UNDERFLOW in their
+       own tile.
      - Bench run malformed, a tile with an in-degree too low followed by a good tile
    * - R2-3
      - The register logic stays in reset for two ``hclk`` edges after ``hresetn`` rises. A write in
@@ -133,7 +140,7 @@ covers it.
        OKAY.
      - serious
      - The address-phase capture flops and ``ahb_hreadyout`` have no reset, and ``ahb_hreadyout`` is
-       high while no data phase is pending. A transfer captured while the register logic is in reset
+       high while no transfer is captured. A transfer captured while the register logic is in reset
        is held with ``ahb_hreadyout`` low and served after release.
      - Bench run fabric_reset, with HREADY driven apart from HREADYOUT and a write in the first
        cycle after release
@@ -142,8 +149,8 @@ covers it.
        acknowledge, so the request still high in ``hclk`` is seen again after release and aborts a
        new tile.
      - serious
-     - The core's request synchronizer and acknowledge flop are not reset, and an event is
-       suppressed while the core is in reset.
+     - The core's request synchronizers and acknowledge flops are not reset, and an event does not
+       fire while the core is in reset.
      - Bench run core_reset, with a core reset at each step of an abort handshake and a tile that
        must complete
 

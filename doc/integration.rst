@@ -83,11 +83,13 @@ AHB-Lite during a fabric reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bus must be idle while ``hresetn`` is low, as the AHB rules require, and ``hclk`` must run for
-at least two cycles during the reset. ``ahb_hreadyout`` is high while no data phase is pending. A
-transfer in the first two ``hclk`` cycles after ``hresetn`` rises is held with ``ahb_hreadyout`` low
-until the register logic leaves reset, and is then served. The interconnect must therefore build
-``ahb_hready`` from the ``ahb_hreadyout`` of the selected slave. A data phase in progress when
-``hresetn`` asserts is abandoned without effect.
+at least two cycles during the reset with ``ahb_hready`` high. The address-phase flops and
+``ahb_hreadyout`` have no reset and take defined values from the idle bus on those edges, after
+which ``ahb_hreadyout`` is high until a transfer arrives. A transfer sampled on the first two
+``hclk`` edges after ``hresetn`` rises, while the register logic is still in reset, is held with
+``ahb_hreadyout`` low until that logic has left reset, and is then served. The interconnect must
+therefore build ``ahb_hready`` from the ``ahb_hreadyout`` of the selected slave. A data phase in
+progress when ``hresetn`` asserts is abandoned, and a write in it takes no effect.
 
 
 Pins
@@ -115,8 +117,9 @@ Pins
 
 The matrix stream faces the memory fabric, and its budget of 650 ps each way assumes that distance.
 The solution stream abuts the vector unit, with 500 ps each way. The AHB-Lite port has 1.1 ns each
-way. Inputs land on registers except ``sol_tready``, and outputs come from registers. The pin
-positions and layers are given in the LEF abstract.
+way. Inputs land on registers except ``sol_tready``, which drives the output register's load enable
+directly, and outputs come from registers. The pin positions and layers are given in the LEF
+abstract.
 
 
 Routing and power

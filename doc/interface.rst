@@ -198,8 +198,8 @@ Ports
      - 1.1
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see a load of 10 fF. Inputs land on
-registers, except ``sol_tready``, which drives the load enable of the output register. Outputs come
-from registers.
+registers, except ``sol_tready``, which drives the load enable of the output register and the next
+state of ``sol_tvalid`` directly. Outputs come from registers.
 
 
 Matrix stream
@@ -503,14 +503,22 @@ the order is free.
    * - Bank read and bank write of one word on one edge
      - The read result is replaced by the forwarded write, and the macro's read-during-write is not
        used.
+   * - Nonzeros of both walkers for one bank
+     - The older by age stamp is dispatched. Walker 1 wins when its candidate is 1 to 127 cycles
+       older, and walker 0 wins otherwise, equal ages included.
    * - Two walkers on one nonzero memory
      - Walker 0 reads first, and walker 1 asks again in the next cycle.
    * - Register file read and write of one entry in one cycle
-     - The read returns the value being written (bypass). No lane reads a slot in the cycle in which
-       a solve lane writes it, because a slot is freed one cycle after its last read and granted one
-       cycle later.
-   * - Two solve lanes allocating slots in one cycle
+     - The read returns the value being written (bypass). A walker that loads a column in the cycle
+       of its solve write gets the written pointers. No lane reads a slot in the cycle in which a
+       solve lane writes it, because a slot is freed one cycle after its last read, granted one
+       cycle later at the earliest and written three cycles after its grant.
+   * - Two solve lanes allocating slots in one cycle (S3)
      - Solve lane 0 gets the lowest free slot, solve lane 1 the next lowest.
+   * - Two solve lanes pushing columns into the allocation FIFO in one cycle (S4)
+     - The column of solve lane 0 goes first.
+   * - Both solve lanes offered a row when admission has room for one
+     - Solve lane 0 takes its row, and the row offered to solve lane 1 waits.
    * - Two walkers taking columns in one cycle
      - Walker 0 takes the older column.
    * - Ready events of several lanes in one cycle
@@ -534,11 +542,15 @@ the order is free.
        request reaches the core during the reset is dropped and its handshake completes. Within the
        snapshot latency reads return the cleared core values, and CORE_IN_RESET reads 1.
    * - AHB-Lite access while ``hresetn`` is low
-     - Not allowed. The bus must be idle, and ``ahb_hreadyout`` is high.
-   * - AHB-Lite transfer in the two ``hclk`` cycles after ``hresetn`` rises
-     - Held with ``ahb_hreadyout`` low until the register logic leaves reset, then served normally.
+     - Not allowed by the AHB rules, and the bus must be idle. A transfer sampled in that time is
+       treated as one sampled on the edges after ``hresetn`` rises.
+   * - AHB-Lite transfer sampled before the fabric reset synchronizer releases, on the first two
+       ``hclk`` edges after ``hresetn`` rises
+     - Held with ``ahb_hreadyout`` low until the first cycle after the release, then completed
+       normally in the next cycle. It is never lost or answered without effect.
    * - AHB-Lite data phase pending when ``hresetn`` asserts
-     - Abandoned. A write takes no effect, and ``ahb_hreadyout`` is high from the next edge.
+     - Abandoned. A write takes no effect, a read returns data that is not specified, and
+       ``ahb_hreadyout`` is high from the next edge.
    * - Write followed by a read of the same register
      - The read returns the value after the write.
    * - Write of 1 to STATUS[3] while CORE_IN_RESET is 1

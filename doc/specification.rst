@@ -28,15 +28,22 @@ A tile is processed in two phases that never overlap.
 
 In the load phase the loader accepts the tile on the matrix stream. A header beat, marked by
 ``mat_tuser``, gives the row count and the nonzero count. Row records follow in row order, and then
-the columns in increasing column order, each opened by a column header. The loader writes the
-row-state banks, the column tables and the nonzero memories, and passes each row whose in-degree is
-zero to the ready path. It takes a header only while ``CTRL.ENABLE`` is set.
+the columns in increasing column order, each opened by a column header. Every column from 0 to
+rows - 1 has a header, a column without nonzeros included. The loader writes the row-state banks,
+the column tables and the nonzero memories, and passes each row whose in-degree is zero to the ready
+path. It takes a header only while ``CTRL.ENABLE`` is set.
 
-The solve phase starts in cycle S, the cycle after the loader's last memory write of the tile. Ready
-rows are solved by the two solve lanes, the columns of solved rows are walked by the two walkers,
-and the update lanes apply the updates, which make further rows ready. Each solved row leaves on the
-solution stream as a (row, x) pair, four pairs a beat. ``mat_tready`` stays low during the solve, so
-the next tile waits.
+The loader takes a header or a row beat in one cycle and the slots of a column beat two a cycle,
+and it accepts a column beat only when it can start on it in the next cycle. Its memory writes land
+one cycle after it takes the data. The solve phase starts in cycle S, the cycle after the loader's
+last memory write of the tile. When the beat with ``mat_tlast`` is accepted on the edge that ends
+cycle A and holds k slots of the tile (1 to 8), the loader takes those slots in cycles A + 1 to A +
+ceil(k/2), and S = A + 2 + ceil(k/2).
+
+In the solve phase ready rows are solved by the two solve lanes, the columns of solved rows are
+walked by the two walkers, and the update lanes apply the updates, which make further rows ready.
+Each solved row leaves on the solution stream as a (row, x) pair, four pairs a beat.
+``mat_tready`` stays low during the solve, so the next tile waits.
 
 The core steps through the phases IDLE, LOAD, SOLVE and FINISH. SOLVE ends in the cycle in which the
 final beat is queued for output, and FINISH lasts until that beat is accepted. Each tile, a rejected
@@ -49,47 +56,62 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 42 14
+   :widths: 20 20 36 12 12
 
    * - Unit
      - Module
      - Function
      - Estimate (cells)
+     - First synthesis (cells)
    * - Update lanes
      - ``update_lane`` x LANES
      - Read row state through the crossbar, one fused multiply-subtract and one in-degree decrement
        a cycle, write back, report rows that reach zero
      - 22,000
+     - 19,332
    * - Column register file
      - ``col_regfile``
      - 16 entries of solved value, walk pointer and end pointer in flops, LANES + 2 read and 4 write
        ports
      - 9,500
+     - 7,288
    * - Solve lanes
      - ``solve_lane`` x 2
-     - x(i) = p(i) r(i), column table lookup, register file write, pair to the output
+     - x(i) = p(i) r(i), column table lookup, slot request in S3, register file write in S6, pair
+       to the output
      - 5,000
+     - 4,468
    * - Loader
      - ``loader``
      - Header and slot checks, writes of all memories, initial ready rows
      - 3,000
+     - 3,551
    * - Walkers, hazard unit and crossbar
      - ``walker`` x 2, ``dispatch``
-     - Walk active columns, select nonzeros for the lanes, hold same-row updates, route each lane to
-       its bank
+     - Walk active columns into age-stamped windows, choose one nonzero per bank by age, hold
+       same-row updates, route each lane to its bank, forward results
      - 3,000
+     - 28,571
    * - Ready logic
      - ``ready_queue``
-     - Write-combining buffer, ready queue, unpacking, admission, progress and completion detection
+     - Write-combining buffer, ready queue, two-entry unpack buffer, admission, slot allocation and
+       release, allocation FIFO, completion detection
      - 2,500
+     - 3,181
    * - Streams and registers
      - ``axis_in``, ``axis_out``, ``ahb_regs``
-     - Input skid buffer, output packer and skid buffer, AHB-Lite registers, clock-domain crossings
+     - Input skid buffer, output packer and skid entry, AHB-Lite registers, clock-domain crossings
      - 2,500
+     - 6,561
 
-The estimates are those of the requirements. The first synthesis replaces them with a cell table by
-unit in the runs record, and if the total is then off 48,000 with LANES set, the planned size is
-corrected to the measured count. No function is cut and no logic is added to meet a size.
+The estimates are those of the requirements and total 47,500 cells. The first synthesis of the
+full design gave 73,589 standard cells (run "First synthesis" in the runs records), of which 637
+cells of synchronizers, the clock gate, buffers and ties sit outside the units above. The planned
+size is therefore corrected from 48,000 to 74,000 cells. The walkers and dispatch account for the
+difference: each walker window compacts as entries leave in any order, and dispatch searches all
+32 window entries for every bank in every cycle by age and against three hazard stages. No function
+was cut and no logic was added to meet a size. The locked cell limit of 96,000 leaves about 22,000
+cells for scan, hold and port buffers and the clock trees.
 
 The floating-point units are ``fp_fms`` (FP32 minus BF16 times FP32, one rounding) and ``fp_mul``
 (FP32 times BF16). Each takes its operands from the caller's registers in cycle c and holds its
@@ -102,10 +124,10 @@ Lane count
 
 ``LANES`` is a parameter with a legal range of 3 to 5, and it is set to 4. The choice rests on
 throughput, not on size. Three lanes need at least 683 issue cycles for 2,048 updates, which leaves
-104 of the 787 cycles allowed by the throughput goal for fill, drain, hazard holds and bank
-conflicts. With four row-state banks and at most one nonzero selected per bank, a fifth lane would
-never receive an update. The reference model is run at 3, 4 and 5 lanes, and its figures are
-recorded in the runs record.
+97 of the 780 solve cycles that the throughput goal allows on the workload tile (see "Throughput")
+for fill, drain, hazard holds and bank conflicts. With four row-state banks and at most one nonzero
+selected per bank, a fifth lane would never receive an update. The reference model is run at 3, 4
+and 5 lanes, and its figures are recorded in the runs record.
 
 
 Pipeline
@@ -118,24 +140,38 @@ register loaded at the end of cycle t shows its new value in cycle t+1.
 Dispatch and hazard hold
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each walker keeps a window of up to 16 pending nonzeros, each with its row, value and register file
-slot, in age order. The priority order lists the entries of walker 0 oldest first, followed by the
-entries of walker 1 oldest first. In each cycle t dispatch does the following.
+Each walker keeps a window of up to 16 pending nonzeros in arrival order. An entry holds the row,
+the value, the register file slot and an age stamp. The stamp is the count of enabled cycles since
+cycle S, modulo 256, in the cycle in which the entry's word arrived, so entries of one word share a
+stamp. In each cycle t dispatch does the following.
 
 1. A candidate is held if a valid update to the same row is in stage D1, D2 or D3 of any lane.
 2. A bank is blocked if the S0 register of a solve lane holds a row of that bank. This is the solve
    lane's announcement of its bank read in the next cycle.
-3. For each bank that is not blocked, the winner is the first candidate in priority order whose row
-   lies in that bank and that is not held.
-4. The winners are taken in increasing bank order, and the winner in position k, counted from 0,
+3. For each bank that is not blocked, the candidate of each walker is its oldest window entry whose
+   row lies in that bank and that is not held.
+4. When only one walker has a candidate for a bank, it wins the bank. When both have one, with
+   stamps s0 of walker 0 and s1 of walker 1, walker 1 wins if (s0 - s1) mod 256 lies in 1 to 127,
+   that is, when its candidate is 1 to 127 cycles older. Otherwise walker 0 wins, equal stamps
+   included.
+5. The winners are taken in increasing bank order, and the winner in position k, counted from 0,
    goes to lane k for k below LANES. The others stay in the window.
-5. At the end of t the selected entries leave their windows, and register d1 of lane k is loaded
+6. At the end of t the selected entries leave their windows, and register d1 of lane k is loaded
    with the row, value, slot and bank.
 
 Because at most one nonzero per bank is selected in a cycle, two updates of one cycle cannot meet on
 one bank or one row. A held candidate does not block other rows of its bank. The selection depends
 only on the contents of the windows and pipeline registers, which makes the update order a function
 of the tile.
+
+The stamp compare orders two candidates correctly while their ages differ by less than 128 cycles.
+A larger difference wraps and can reverse the order. Windows turn over much faster than that (see
+"Buffers and counters"), and the wrapped order is still a function of the tile, which the reference
+model reproduces with the same modular compare.
+
+The hold is evaluated in two parts to keep the dispatch path short. Each walker compares its
+entries with the rows in D1 and D2 one cycle ahead and stores the result with the entry, which
+covers D2 and D3 in cycle t, and dispatch compares only with D1.
 
 Update lanes
 ~~~~~~~~~~~~
@@ -156,7 +192,7 @@ Row i lives in bank i mod 4 at word i/4, and lane k reaches the banks through th
    * - D2
      - Bank read data through the crossbar and the forwarding mux into the operand register.
    * - D3 to D5
-     - Fused multiply-subtract p - v x, rounded once in D5. In-degree check and decrement.
+     - Fused multiply-subtract p - v x, rounded once in D5. In-degree check and decrement in D3.
    * - D6
      - Write of {p, r, d} to the bank through the crossbar, landing at the end of D6. Ready event if
        the in-degree went from 1 to 0.
@@ -189,9 +225,9 @@ least four dispatch cycles apart, and each spacing is served by one source.
 Because the bank is never asked to return a word that it writes on the same edge, the design does
 not depend on the macro's read-during-write behaviour.
 
-In D3 to D5 an in-degree of zero is an underflow. It records INDEGREE_UNDERFLOW, the in-degree stays
-zero, no ready event is raised, and the update is still applied to p. Each valid D6 register adds
-one to the UPDATES counter.
+An update that finds an in-degree of zero in D3 is an underflow. The in-degree stays zero, no ready
+event is raised, and the update is still applied to p. The underflow is reported from D6, where it
+records INDEGREE_UNDERFLOW. Each valid D6 register adds one to the UPDATES counter.
 
 Windows and walkers
 ~~~~~~~~~~~~~~~~~~~
@@ -201,24 +237,28 @@ w sits in nonzero memory w mod 2. Two walkers that advance together therefore fa
 memories. Each walker keeps a current column (slot, walk pointer, end pointer), a next column (slot)
 and one word in flight. In each cycle t a walker does the following.
 
-1. Issue. If the current column is valid, the window count at the start of t plus the count of the
-   word in flight is at most 12, and the memory is granted, the walker reads word wa = ptr/4. When
-   both walkers ask for the same memory, walker 0 is granted. The slots of that word whose nonzero
-   index lies in [ptr, min(end, 4 wa + 4)) are valid. The new pointer min(end, 4 wa + 4) is written
-   to the register file through the walker's write port and kept as the current pointer. When it
-   equals the end pointer, the current column ends.
+1. Issue. Let W be the window count at the start of t, I the count of the word in flight, and n =
+   min(end, 4 wa + 4) - ptr the count of valid slots in word wa = ptr/4 of the current column. If
+   the current column is valid and W + I + n is at most 16, the walker asks for memory wa mod 2.
+   Walker 0 is granted whenever it asks, and walker 1 unless walker 0 asks for the same memory.
+   When granted, the walker reads word wa, writes the new pointer min(end, 4 wa + 4) to the
+   register file through its write port and keeps it as the current pointer. When it equals the
+   end pointer, the current column ends.
 2. Reload. If the next column is valid and the current one is invalid at the start of t or ends in
    t, the next column becomes current, with its pointers read in t through the walker's read port.
 3. Pop. If the next column is invalid at the start of t or is consumed in t, the walker takes the
    oldest entry of the allocation FIFO present at the start of t. When both walkers pop in one
    cycle, walker 0 takes the older entry.
-4. Window update. At the end of t the entries selected by dispatch leave, the window is compacted in
-   order, and the valid slots of the word arriving in t are appended, lowest nonzero index first.
+4. Window update. At the end of t the entries selected by dispatch leave the window as holes, the
+   holes left in t-1 are closed, and the n slots of the word arriving in t are appended behind the
+   kept entries, lowest nonzero index first, with the stamp of t.
 
-With the issue limit of 12, the word in flight and one more word of four slots still fit, and a
-window holds at most 16 entries. The window is counted in valid slots rather than in words because a
-held slot would otherwise keep its whole word and stop that walker. Because the next column is
-loaded while the current one streams, a new column costs no cycle.
+The issue rule keeps W + I at most 16 at all times, so a window never holds more than 16 entries.
+Closing the holes one cycle late lets registers steer the compaction, so only the valid bits wait
+for dispatch. The valid entries keep their arrival order, which is all that dispatch sees. The
+window is counted in valid slots rather than in words because a held slot would otherwise keep its
+whole word and stop that walker. Because the next column is loaded while the current one streams, a
+new column costs no cycle.
 
 Register file and slots
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,34 +281,46 @@ flops, with no latch, macro or timing exception.
      - Walk pointer and end pointer on reload
    * - Solve write
      - 2
-     - x, walk pointer and end pointer of a newly allocated slot in S6
+     - {x, walk pointer, end pointer} of the slot allocated to the row, in S6
    * - Walker write
      - 2
      - Advanced walk pointer on issue
 
 Each read port goes from a registered address to the consumer's register in one cycle, and a
 same-cycle write to the same entry is bypassed. Two write ports cannot meet on one entry, because a
-solve lane writes an entry only while it is free and a walker only while it is allocated. An entry
-is done when its stored walk pointer equals its stored end pointer.
+solve lane writes an entry only while its slot is pending and a walker writes only the entry of its
+current column, which it loads no earlier than the cycle of the solve write.
 
-Each slot s has an allocation bit and a release bit. In cycle t, ref(s) is true when a window entry,
-a word in flight or a valid d1 register of any lane refers to s. At the end of t::
+Each slot s has an allocation bit, a pending bit and a release bit. In S3 a row whose column length
+is not zero takes a slot. Solve lane 0 takes the lowest free slot and solve lane 1 the lowest free
+slot that lane 0 does not take, and the allocation and pending bits of the granted slots are set at
+the end of S3. The slot goes with the row down the solve lane and is pushed into the allocation FIFO
+at the end of S4, lane 0 first. The single register file write of {x, start, start + length} at the
+end of S6 clears the pending bit. Walkers take columns from the FIFO in allocation order.
+
+The push waits for the end of S4 so that a walker, which pops the slot in S5 at the earliest and
+loads its entry in the next cycle, reads the pointers in S6 through the bypass of the solve write
+and never those that the slot's previous column left behind. Until that write the pending bit keeps
+the stale pointers from counting as a finished walk.
+
+A slot is done when it is not pending and its stored walk pointer equals its stored end pointer. In
+cycle t, ref(s) is true when a window entry, a word in flight or a valid d1 register of any lane
+refers to s. At the end of t::
 
     release(s) <= alloc(s) & ~release(s) & done(s) & ~ref(s)
     alloc(s)   <= (alloc(s) & ~release(s)) | granted(s)
+    pending(s) <= (pending(s) & ~written(s)) | granted(s)
 
 A slot is therefore freed one cycle after its walk has ended and its last nonzero has left D1, and
-it can be granted again one cycle later. No lane reads a slot in the cycle in which a solve lane
-writes it. In S6 solve lane 0 takes the lowest free slot and solve lane 1 the next lowest, and the
-granted slots are pushed into the allocation FIFO at the end of the cycle, lane 0 first. Walkers
-take columns from that FIFO in allocation order.
+it can be granted again one cycle later. Its next solve write comes three cycles after that grant,
+so no lane reads a slot in the cycle in which a solve lane writes it.
 
 Ready path
 ~~~~~~~~~~
 
 Ready events come from the lanes' D6 stages in lane order and, during the load, from the loader for
 rows with in-degree zero in row order, up to four a cycle. Queue entries hold four 16-bit row
-fields.
+fields. Behind the queue an unpack buffer holds up to eight rows, two entries, in order.
 
 .. list-table::
    :header-rows: 1
@@ -285,13 +337,21 @@ fields.
    * - z+1
      - Queue write of the entry at the write pointer.
    * - z+2
-     - Queue read, issued in SOLVE when the queue is not empty, no read is in flight, and the unpack
-       register will be empty after this cycle's hand-out.
+     - Queue read, issued in SOLVE when the queue is not empty, no read is in flight, and at most
+       four rows are left in the unpack buffer after this cycle's hand-out.
    * - z+3
-     - Read data into the unpack register, up to four rows with a valid mask.
+     - Read data into the unpack buffer. The valid rows of the entry are placed behind the rows that
+       stay, in order.
    * - z+4
-     - Hand-out. Solve lane 0 takes the first valid even row and solve lane 1 the first valid odd
-       row, each subject to admission. Rows handed out leave the unpack register.
+     - Hand-out. Solve lane 0 is offered the first even row of the unpack buffer and solve lane 1
+       the first odd row. Each offer is taken subject to admission, and the rows taken leave the
+       buffer, which closes up in order.
+
+A read takes two cycles and a new read waits for the last one's data, so the queue delivers up to
+four rows every two cycles. The second entry of the unpack buffer lets the next read start while
+four rows still wait, so the solve lanes, which take up to two rows a cycle, do not wait for the
+queue. The offers depend on registers only, and admission decides late in the cycle which of them
+leave.
 
 The queue cannot overflow. Since a partial entry is written only while the queue and the write
 register are empty, the queue holds at most one partial entry. Each row enters the ready path once a
@@ -299,7 +359,8 @@ tile, because only the step from in-degree 1 to 0 raises an event. With one part
 least one row, the other entries are full and hold at most 511 rows, which is at most 127 entries.
 The queue therefore holds at most 128 entries for 512 rows, which is its depth. A read needs a queue
 that is not empty and a write cannot find it full, which keeps reads off the entry being written.
-The lanes do not wait for the ready path.
+The unpack buffer cannot overflow either, because an entry of at most four rows arrives only after a
+read that found at most four rows left. The lanes do not wait for the ready path.
 
 Solve lanes and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,31 +380,45 @@ length of column j from column table s at word j/2. The stages advance in each e
      - Bank read of word j/4 and column table read of word j/2.
    * - S2
      - p, r, start and length registered at the end of S2.
-   * - S3 to S5
+   * - S3
+     - Multiplier operands. If the length is not zero, a slot is allocated.
+   * - S4
+     - The allocated slot is pushed into the allocation FIFO at the end of S4.
+   * - S5
      - x = p r, rounded once in S5.
    * - S6
-     - If the length is not zero, a slot is allocated and {x, start, start + length} written. The
+     - If the length is not zero, {x, start, start + length} is written to the allocated slot. The
        pair (j, x) goes to the packer in all cases.
 
-The announcement in S0 keeps dispatch off that bank in the same cycle, and the update read that
-would meet the solve read in S1 is not issued. The two solve lanes read different banks, because
-even rows lie in banks 0 and 2 and odd rows in banks 1 and 3.
+The multiplication runs from S3 to S5, and x is in the multiplier's output register in S6. The
+announcement in S0 keeps dispatch off that bank in the same cycle, and the update read that would
+meet the solve read in S1 is not issued. The two solve lanes read different banks, because even rows
+lie in banks 0 and 2 and odd rows in banks 1 and 3.
 
-Admission makes sure that S6 always finds a free slot. In cycle t::
+Admission makes sure that S3 always finds a free slot. In cycle t::
 
-    avail = (number of slots with alloc = 0) - R
+    capacity = free - R + E
 
-where R counts the rows in S0 to S6 of both lanes whose column length is not yet known (S0 to S2) or
-is not zero (S3 to S6). Lane 0 may take a row when avail is at least 1, and lane 1 when avail is at
-least 1 plus the row taken by lane 0. The solve lanes wait when no slot is free, but the walkers and
-update lanes do not depend on them, and the queue holds all ready rows, so a full register file
-cannot deadlock the engine.
+The term free is the number of slots with alloc = 0. R counts the rows of both lanes in S0 to S2,
+whose column length is not yet known, and the rows in S3 whose length is not zero, whose slots are
+granted in this cycle. E counts the slots that are about to be freed, those that are allocated, not
+pending, done, and not held by a walker as its current column, in its window or in its word in
+flight. Lane 0 takes its offered row when capacity is at least 1, and lane 1 when capacity is at
+least 1 plus the row taken by lane 0.
+
+A slot counted in E can still be read by a lane in D1 in cycle t, but no walker can dispatch from it
+again, so ref(s) is false from t+1 on. Its release bit is then set by the end of t+1 and its
+allocation bit cleared by the end of t+2, and it is free in t+3. A row admitted in t reaches S3 in
+t+4, one cycle later. The solve lanes wait when capacity is exhausted, but the walkers and update
+lanes do not depend on them, and the queue holds all ready rows, so a full register file cannot
+deadlock the engine.
 
 Readiness latency
 ~~~~~~~~~~~~~~~~~
 
 The path from a row's in-degree reaching zero to its solved value being readable in the register
-file is limited to 12 cycles without contention. The design takes 11.
+file is limited to 12 cycles without contention. Counted from the stages above, the design takes
+11.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +433,7 @@ file is limited to 12 cycles without contention. The design takes 11.
    * - z+2
      - Queue read
    * - z+3
-     - Read data into the unpack register
+     - Read data into the unpack buffer
    * - z+4
      - Hand-out to the solve lane
    * - z+5
@@ -367,28 +442,40 @@ file is limited to 12 cycles without contention. The design takes 11.
      - S1, bank and column table read
    * - z+7
      - S2, operands registered
-   * - z+8 to z+10
-     - S3 to S5, multiply
+   * - z+8
+     - S3, multiply, slot allocated
+   * - z+9
+     - S4, multiply, slot pushed into the allocation FIFO
+   * - z+10
+     - S5, multiply and rounding, slot popped by a walker at the earliest
    * - z+11
-     - S6, register file write, x readable through the bypass
+     - S6, register file write, x readable through the bypass, entry loaded by the walker at the
+       earliest
 
-Contention adds cycles in the combining buffer, when the queue is not empty, and in admission, when
-no slot is free.
+Contention adds cycles in the combining buffer, when the queue is not empty and fewer than four rows
+are waiting, in the queue and unpack buffer, when earlier rows of the same parity wait, and in
+admission, when no slot is free.
+
+From the write in z+11 the dependent update needs nine more cycles, issue in z+12, word in flight in
+z+13, dispatch in z+14 and D1 to D6 in z+15 to z+20. A tile in which each row depends only on the
+row before it therefore solves one row every 20 cycles.
 
 Packer and completion
 ~~~~~~~~~~~~~~~~~~~~~
 
 The packer holds 0 to 4 pairs. At the end of each cycle the held pairs followed by the pairs of S6,
-lane 0 first, form a sequence. When it holds more than four pairs, the first four go to the output
-skid buffer as a beat without ``sol_tlast`` and the rest are held. Otherwise all are held.
+lane 0 first, form a sequence. When it holds more than four pairs, the first four are offered to the
+output as a beat without ``sol_tlast`` and the rest are held. Otherwise all are held.
 
-The pipeline is empty when all d1 to d6 registers, windows, walker registers and words in flight are
-invalid, the allocation FIFO is empty, no allocation bit is set, the combining buffer, write
-register, queue and unpack register are empty, no queue read is in flight, and all S0 to S6
-registers are invalid. In SOLVE, when the pipeline is empty, the held pairs (0 to 4) go out as the
-final beat with ``sol_tlast`` and the core enters FINISH. If rows are still unsolved at that point,
-NO_PROGRESS is recorded. Because completion waits for an empty pipeline, all updates of a tile land
-before its final beat, including the late updates of a tile with an in-degree that is too low.
+The pipeline is empty when all d1 to d6 registers are invalid, the walkers have no current column,
+no next column, no word in flight and an empty window, the allocation FIFO is empty, no allocation
+bit is set, the combining buffer, write register, queue and unpack buffer are empty, no queue read
+is in flight, and all S0 to S6 registers are invalid. In SOLVE, in the first cycle in which the
+pipeline is empty (cycle F), the held pairs (0 to 4) are offered as the final beat with
+``sol_tlast`` and the core enters FINISH. If rows are still unsolved at that point, NO_PROGRESS is
+recorded. Because completion waits for an empty pipeline, all updates of a tile land before its
+final beat, including the late updates of a tile with an in-degree that is too low, and the
+INDEGREE_UNDERFLOW of such a tile is recorded before its final beat leaves.
 
 
 Tile format
@@ -455,19 +542,30 @@ The reference model and the RTL agree bit for bit.
 Stall and skid
 --------------
 
-Back-pressure on the solution stream stalls the whole solve pipeline. ``sol_tready`` drives the load
-enable of the output register directly, which loads when it holds no valid beat or ``sol_tready`` is
-high. This is the one port input that does not land straight on a register, because a beat must
-advance on the edge that accepts it. A registered copy of ``sol_tready`` controls the output skid
-buffer.
+Back-pressure on the solution stream stalls the whole solve pipeline. The packer and every unit
+upstream of it run on ``gclk``. The output register, the skid entry behind it, ``sol_tvalid`` and
+the stall flop run on ``core_clk`` and keep working while ``gclk`` is stopped.
 
-The output skid buffer holds two entries (figure to be confirmed from the RTL) behind the output
-register. When the free entries can no longer cover the beats that may still be pushed before a
-freeze takes effect, a registered stall is raised. While it is high the clock gates of the
-solve-pipeline units are disabled, SRAM clocks included. A frozen SRAM keeps its read data, and a
-frozen cycle changes no state, so the solve resumes in the state it left and the solution stream is
-the same as without back-pressure. With ``sol_tready`` held high no stall occurs. No stall can occur
-during the load, because the output buffer is empty until the tile's first beat.
+The output register loads when it holds no valid beat or ``sol_tready`` is high. ``sol_tready``
+reaches that load enable and the next state of ``sol_tvalid`` and of the stall flop directly, with
+no register between, because a beat must advance on the edge that accepts it. This is the one port
+input that does not land straight on a register.
+
+In every cycle without stall, the beat offered by the packer, if any, is copied into the skid entry,
+and it is also loaded into the output register when that register loads. When a beat is offered in
+a cycle in which the output register does not load, the beat stays in the skid entry and the stall
+flop is set at the end of that cycle. While stall is high the clock gates of the solve units are
+disabled, SRAM clocks included, so a cycle in which stall is high has no ``gclk`` edge at its end,
+and no beat is offered. The output register takes the skid entry on the first edge on which it
+loads, and stall falls on the same edge. Stall is therefore high exactly while the skid entry holds
+a beat. One entry is enough, because the freeze takes effect in the cycle after the beat that could
+not be taken and no beat is offered in a stalled cycle.
+
+A frozen SRAM keeps its read data, and a frozen cycle changes no state, so the solve resumes in the
+state it left and the solution stream is the same as without back-pressure. Errors and updates are
+not counted in a stalled cycle, because the same D6 registers are seen again in the next enabled
+cycle. With ``sol_tready`` held high no stall occurs. No stall can occur during the load, because
+the output register is empty until the tile's first beat.
 
 The input side has its own skid buffer, which lets ``mat_tready`` come from a register. Gaps in
 ``mat_tvalid`` delay the load but do not change the state with which the solve starts.
@@ -477,16 +575,22 @@ Error detection
 ---------------
 
 The loader checks the header, the side-band signals of each beat and each column slot. The lanes
-check the in-degree in D3 to D5, and the completion logic detects a solve that stops with rows
-unsolved. An abort event from the registers ends a tile on request. The codes, their conditions and
-the order in which faults within one beat are recorded are listed in the interface description,
-section "Error codes".
+check the in-degree in D3, and the completion logic detects a solve that stops with rows unsolved.
+An abort event from the registers ends a tile on request. The codes, their conditions and the order
+in which faults within one beat are recorded are listed in the interface description, section
+"Error codes".
 
 The first error since the last CLEAR_ERROR event or core reset is kept in the ERROR register, and
 later errors do not change it. A load error rejects the tile. The loader stops writing the memories,
 drops beats up to and including the one with ``mat_tlast``, and then the engine emits one beat with
 ``sol_tlast`` and all pair valid bits clear. When the error is LAST_EARLY, or is found on the beat
-with ``mat_tlast``, the tile has already ended and nothing more is dropped.
+with ``mat_tlast``, the tile has already ended and nothing more is dropped. A rejected tile also
+clears the solve units, which removes the rows that its row records had made ready.
+
+Each column from 0 to rows - 1 must have its own column slot, in increasing order, a column of
+length zero included. A column slot with any other index, a gap included, and a tile whose expected
+last beat arrives with columns still missing record COLUMN_ORDER. The column table therefore never
+keeps the start and length of a column from an earlier tile.
 
 In IDLE the loader takes only a beat with ``mat_tuser`` as a header and drops any other beat. After
 a rejected tile or a core reset a stream cut in mid-tile is therefore skipped up to the next header,
@@ -495,15 +599,17 @@ tile it opens is dropped with the rejected one up to the next ``mat_tlast``.
 
 INDEGREE_UNDERFLOW does not stop the solve, which runs to completion. Each row is solved once, but
 the solution values of such a tile are not specified, because a late update can write a row while a
-solve lane reads it. NO_PROGRESS ends the tile, and its final beat carries the pairs that the packer
-holds.
+solve lane reads it. The final beat waits until the walkers, their windows and the update lanes are
+empty (see "Packer and completion"), so every late update and the error it records belong to the
+tile that caused them, and the next tile starts from clean memories. NO_PROGRESS ends the tile, and
+its final beat carries the pairs that the packer holds.
 
 An abort during the load rejects the tile with ABORTED and drains it to ``mat_tlast``. An abort in
-SOLVE clears the solve pipeline in one enabled cycle, returning the solve units to their reset state
-and dropping the packer's pairs, and the engine emits one beat with ``sol_tlast`` and all pair valid
-bits clear. Beats already in the output skid buffer are still sent. An abort that fires in a stalled
-cycle takes effect in the next enabled cycle. An abort in IDLE, in FINISH or during the drain of a
-rejected tile has no effect.
+SOLVE, or in the cycle before S, clears the solve pipeline in one enabled cycle, returning the solve
+units to their reset state and dropping the packer's pairs, and the engine emits one beat with
+``sol_tlast`` and all pair valid bits clear. A beat already in the output register or the skid entry
+is still sent. An abort that fires in a stalled cycle is held and takes effect in the next enabled
+cycle. An abort in IDLE, in FINISH or during the drain of a rejected tile has no effect.
 
 
 Resets
@@ -514,7 +620,7 @@ own domain. The synchronizer is two ``DFFASRHQNx1_ASAP7_75t_R`` flops that asser
 release after two edges of their clock. Its output clears asynchronously the core port flops that
 accept or present a transfer, ``mat_tready`` and ``sol_tvalid``, so that no stream transfer
 completes from the asserting edge on. All other logic uses a synchronous reset from the synchronizer
-output. In the solve units it is combined with the abort flush.
+output. In the solve units it is combined with the abort flush and the clear of a rejected tile.
 
 The core reset clears the stall register, which keeps the gated clocks running while the reset is
 held, and the units on ``gclk`` see it.
@@ -522,14 +628,15 @@ held, and the units on ``gclk`` see it.
 A core reset alone has the following outcome.
 
 - The loader and the solve are cleared, and ``mat_tready`` and ``sol_tvalid`` fall.
-- A solution packet in progress is cut without ``sol_tlast``, and beats in the output skid buffer
-  are lost.
+- A solution packet in progress is cut without ``sol_tlast``, and the beats in the output register
+  and the skid entry are lost.
 - The core values read through snapshots (BUSY, SOLVING, ERROR, TILE and the counters) return to
   zero.
 - ``STATUS.CORE_IN_RESET`` is set while the reset lasts, and ``STATUS.CORE_RESET_SEEN`` is set and
   stays set until software clears it or a fabric reset.
 - The registers of the ``hclk`` domain keep their values, ``CTRL.ENABLE`` included.
-- An event whose request reaches the core during the reset is dropped, and its handshake completes.
+- An event whose request reaches the core during the reset does not fire, and its handshake
+  completes.
 - After release the loader drops beats up to the next header.
 
 A fabric reset alone has the following outcome.
@@ -538,13 +645,20 @@ A fabric reset alone has the following outcome.
 - A tile in progress finishes, and no new header is taken until software sets ``CTRL.ENABLE`` again.
 - Pending event requests fall. An event whose request had not yet reached the core is not raised,
   and none is repeated.
-- A data phase pending on the AHB-Lite port is abandoned without effect.
+- A data phase pending on the AHB-Lite port when ``hresetn`` falls is abandoned. A write takes no
+  effect, a read returns data that is not specified, and ``ahb_hreadyout`` is high from the next
+  edge.
 
-The AHB address-phase capture flops and ``ahb_hreadyout`` have no reset. They follow the bus, which
-is idle while ``hresetn`` is low. ``ahb_hreadyout`` is high whenever no data phase is pending. A
-transfer whose address phase is sampled in the two cycles after ``hresetn`` rises, while the
-register logic is still in reset, is held with ``ahb_hreadyout`` low until that logic leaves reset,
-and is then served normally.
+The AHB address-phase capture flops and ``ahb_hreadyout`` have no reset. They follow the bus and
+take defined values on the first ``hclk`` edge with ``ahb_hready`` high, which the bus gives while
+it is idle in reset. ``ahb_hreadyout`` is high except in the wait state of a read and while a
+transfer captured in reset is held. The register logic stays in reset until the synchronizer
+releases, on the second rising edge of ``hclk`` after ``hresetn`` rises. A transfer whose address
+phase is sampled before that release, in the reset or on those two edges, is captured with a mark,
+and ``ahb_hreadyout`` goes low on that edge. It stays low until the first cycle after the release,
+in which a read fetches its data. The transfer then completes in the next cycle with
+``ahb_hreadyout`` high, and a write takes effect at its end. A transfer is therefore never lost or
+answered OKAY without effect because the register logic was in reset.
 
 
 Clock-domain crossings
@@ -589,10 +703,13 @@ read through snapshots.
 Each event (ABORT, CLEAR_ERROR, CLEAR_COUNTERS) is a level request in ``hclk``, cleared by the
 fabric reset, and a level acknowledge in the core. ``hclk`` raises the request on a write of 1 only
 when the request and the synchronized acknowledge are both low, and drops it when the synchronized
-acknowledge is high. The core's request synchronizer and acknowledge flop are not reset, and the
-acknowledge follows the synchronized request in each cycle. The event fires in the core cycle in
-which the synchronized request is high, the acknowledge is low and the core is not in reset. A reset
-of either side alone can therefore neither create nor repeat an event.
+acknowledge is high. The core's request synchronizers and acknowledge flops are not reset, and each
+acknowledge follows its synchronized request in every cycle, during a core reset as well. The event
+fires in the core cycle in which the synchronized request is high, the acknowledge is low and the
+synchronized core reset is inactive. A request that meets a core reset is therefore acknowledged
+without firing, and a request acknowledged before a core reset is not seen again after it. ABORT
+reaches the loader and the solve one cycle after it fires, and CLEAR_ERROR and CLEAR_COUNTERS act in
+the cycle in which they fire. A reset of either side alone can neither create nor repeat an event.
 
 Snapshots use the same four-phase handshake with data. ``hclk`` raises the snapshot request. The
 core loads its snapshot register when the synchronized request rises and raises its acknowledge.
@@ -708,6 +825,24 @@ The outline is a rectangle, 4:3 wide, at 52% utilization, counted as standard-ce
 of the synthesized netlist over the core area. Data flows from west to east, and the floorplan
 follows it.
 
+The outline below is derived from the first synthesis with scan flops in and LANES set, as described
+under "Sizes and margins", and it joins the locked limits as a die-area goal at RTL freeze. Entries
+marked pending are filled in from that synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Die
+     - Pending
+     - Pending
+   * - Core
+     - Pending
+     - Pending
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -731,7 +866,7 @@ follows it.
    * - North-east
      - Ready queue, solve lanes, and the two column tables as a facing pair on the north edge
    * - East strip
-     - Output packer and skid buffer, next to the ``sol_*`` pins
+     - Output packer, output register and skid entry, next to the ``sol_*`` pins
    * - North centre
      - AHB registers and all synchronizers, next to the ``ahb_*`` pins
 
@@ -773,37 +908,84 @@ Sizes and margins
 Throughput
 ~~~~~~~~~~
 
-Throughput is counted from the edge on which the matrix beat with ``mat_tlast`` is accepted to the
-edge on which the last solution beat is accepted, with ``sol_tready`` high. The testbench prints
-``FIGURE updates_per_kcycle N`` with N = floor(1000 x updates / cycles), and the goal is at least
-2,600 on the workload tile of 512 rows and 2,048 nonzeros.
+Throughput is counted from the edge on which the matrix beat with ``mat_tlast`` is accepted, which
+ends cycle A, to the edge on which the last solution beat is accepted, with ``sol_tready`` high. The
+testbench prints ``FIGURE updates_per_kcycle N`` with N = floor(1000 x updates / cycles), and the
+goal is at least 2,600 on the workload tile of 512 rows and 2,048 nonzeros.
+
+The count has three parts. The loader's tail takes S - A = 2 + ceil(k/2) cycles (see "Operation"),
+the solve runs from S to the cycle F in which the final beat is offered, and the final beat, loaded
+into the output register at the end of F, is accepted on the next edge::
+
+    cycles = (2 + ceil(k/2)) + (F - S) + 1
+
+The workload tile has 512 + 2,048 slots, a multiple of eight, so k = 8 and the tail and output add 7
+cycles to F - S.
 
 - Four lanes need at least 2,048 / 4 = 512 cycles.
-- The goal allows at most 787 cycles (2,048 / 787 gives 2,602, and 788 cycles give 2,598).
-- The bank read ports carry 2,048 update reads and 512 solve reads, 3.25 a cycle of the 4 available
-  at 787 cycles. The slot-counted window and forwarding are needed to reach this.
-- Three lanes need at least 683 issue cycles (2,048 / 3), and each would be busy in 87% of the 787
-  cycles, fill and drain included.
-- The reference model must show at least 2,800 before the dispatch RTL is written, because fill and
-  drain are counted. Its figures at 3, 4 and 5 lanes are recorded in the runs record.
+- The goal allows at most 787 cycles (2,048 / 787 gives 2,602, and 788 cycles give 2,598), which
+  leaves F - S at most 780 on the workload tile.
+- The bank read ports carry 2,048 update reads and 512 solve reads, 3.28 a cycle of the 4 available
+  over 780 cycles. The slot-counted window, the age order across walkers and forwarding are needed
+  to reach this.
+- Three lanes need at least 683 issue cycles (2,048 / 3), and each would be busy in 88% of the 780
+  cycles.
+- The reference model must show at least 2,800 (at most 731 cycles) before the dispatch RTL is
+  written, because fill and drain are counted. Its figures at 3, 4 and 5 lanes are recorded in the
+  runs record.
 
 Timing
 ~~~~~~
 
 A cycle of 1.25 ns at SS, less 40 ps of setup uncertainty, leaves 1.21 ns, and the 5% derate leaves
 about 1.15 ns for the longest register-to-register path. The longest paths are the fused
-multiply-subtract stages, dispatch selection with its hazard compare, the register file read with
-bypass, and the crossbar round trip to the banks. Placed slack must be within 5% of the period (-62
-ps) before routing starts.
+multiply-subtract stages, dispatch selection with its age compare and hold, the register file read
+with bypass, and the crossbar round trip to the banks. Placed slack must be within 5% of the period
+(-62 ps) before routing starts.
 
 The ``sol_tready`` path has 1.25 ns less the 500 ps input budget and the 40 ps uncertainty, which is
-0.71 ns to the output register's load enable.
+0.71 ns. In that time it reaches the load enable of the 169 flops of the output register (four valid
+bits, four 9-bit rows, four 32-bit values and ``sol_tlast``) and the next state of ``sol_tvalid``,
+the stall flop and the tile-end flop.
 
-Ready queue
-~~~~~~~~~~~
+Buffers and counters
+~~~~~~~~~~~~~~~~~~~~
 
-The ready queue has 128 entries of four rows. The bound given under "Ready path" shows that 512 rows
-need at most 128 entries, and the readiness path takes 11 cycles against the limit of 12.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Item
+     - Size
+     - Bound
+   * - Combining buffer
+     - 3 rows
+     - At most 3 of up to 7 rows stay after a full entry is taken
+   * - Ready queue
+     - 128 entries of 4 rows
+     - At most 128 entries for 512 rows (see "Ready path")
+   * - Unpack buffer
+     - 8 rows
+     - A read is issued only with at most 4 rows left, and an entry holds at most 4
+   * - Window
+     - 16 entries per walker
+     - The issue rule keeps window and word in flight at most 16
+   * - Allocation FIFO
+     - 16 slots
+     - At most 16 slots are allocated
+   * - Age stamp
+     - 8 bits
+     - Exact for ages that differ by up to 127 cycles, against 19 cycles for the oldest window entry
+       of the workload tile at four lanes in the model
+   * - Admission
+     - 1 cycle of margin
+     - A slot counted as about to be freed is free in t+3, and the row admitted in t needs it in t+4
+   * - Output skid
+     - 1 beat
+     - The freeze takes effect in the cycle after a beat is not taken
+   * - Readiness path
+     - 11 cycles
+     - Limit of 12 (see "Readiness latency")
 
 Outline
 ~~~~~~~
@@ -811,10 +993,30 @@ Outline
 The core area is A = (cell area + macro area) / 0.52, its width is the square root of 4A/3, and its
 height is three quarters of the width. The macro area is 4,916 um2 (five 128x64 macros of 280.9 um2,
 two 256x128 macros of 1,404.5 um2 and two 256x32 macros of 351.1 um2). With the plan's first guess
-of 7,200 um2 of cells, the core is 23,300 um2, about 176 x 132 um. These figures are replaced at the
-first synthesis by the measured cell area and outline, which are recorded in the runs record. The
-outline is derived with scan flops in and LANES set, and it joins the locked limits as a die-area
-goal at RTL freeze.
+of 7,200 um2 of cells, the core is 23,300 um2, about 176 x 132 um. The first synthesis, with scan
+flops in and LANES set, replaces the first guess with the figures below, which give the outline in
+"Floorplan". Entries marked pending are filled in from that synthesis, and the runs record keeps
+the report they come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - First guess
+     - First synthesis
+   * - Standard-cell area (um2)
+     - 7,200
+     - Pending
+   * - Macro area (um2)
+     - 4,916
+     - Pending
+   * - Core area at 52% (um2)
+     - 23,300
+     - Pending
+   * - Core width x height (um)
+     - 176 x 132
+     - Pending
 
 At the first-guess outline the nonzero memories (84 um) leave 48 um above them for the walkers'
 traffic, and the row-state banks (33.6 um) and column tables (42 um) on opposite edges of the east
