@@ -4,6 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started. The review worked
 concrete cases through the plan cycle by cycle, recomputed its budgets, and kept only faults that a
 failing case could show. A second review of the revised plan found four more cases (R2-1 to R2-4).
+A third review took the specification after the throughput changes (unpack buffer, slot allocation
+in S3, age priority across walkers, the walker fit rule) and the second-review fixes, and found six
+more (R3-1 to R3-6). That review came after the changes had been modelled and written in RTL.
 The fixes below are part of the specification, and each row names the testbench run or flow run
 that covers it. A run is named by its testbench test name, and a covering test or run that is not
 yet in place is marked pending.
@@ -154,5 +157,54 @@ yet in place is marked pending.
      - Bench run core_reset, with a core reset at each step of an abort handshake and a tile that
        must complete
 
-Later work that changes the architecture is reviewed in the same way before it is designed, and its
-findings are added to this table.
+   * - R3-1
+     - An abort that reaches the loader after the tile's ``mat_tlast`` beat is accepted, during the
+       loader's tail, starts a drain to the next ``mat_tlast``. The next tile is dropped without a
+       solution beat and the host waits for ever.
+     - serious
+     - An abort in the loader tail rejects its own tile and drops nothing more, and ``mat_tready``
+       stays low until the final beat of the rejected tile is accepted.
+     - pending
+   * - R3-2
+     - An abort that reaches the solve in its final cycle meets the completion rule. The tile could
+       end with its pairs and error 0, with an empty final beat and ABORTED, or with two
+       ``sol_tlast`` beats.
+     - moderate
+     - An abort that reaches the solve in its final cycle or later has no effect, and the order of
+       same-cycle errors is stated.
+     - pending
+   * - R3-3
+     - ``ahb_hreadyout`` and the address-phase capture flops have no reset. In a four-state
+       simulation with HREADY taken from HREADYOUT the X never clears, and a power-up value can
+       look like a captured write that completes after release.
+     - moderate
+     - ``ahb_hreadyout`` is set and the capture flops are cleared asynchronously by ``hresetn``
+       itself. On the two edges after release, while the synchronized reset still holds the
+       registers, a transfer is still captured and served afterwards.
+     - pending
+   * - R3-4
+     - A core reset clears the snapshot acknowledge and register while the ``hclk`` side may be
+       copying them, so a torn snapshot is read or the handshake stops.
+     - moderate
+     - The snapshot handshake follows the event rule: the core's request synchronizer, acknowledge
+       and snapshot register are not reset.
+     - pending
+   * - R3-5
+     - A core reset pulse shorter than an ``hclk`` period can end between two ``hclk`` edges, so
+       CORE_IN_RESET and CORE_RESET_SEEN never show it.
+     - minor
+     - None in the design. ``core_rst_n`` must be held low for at least two ``hclk`` periods, as the
+       integration notes state, which any such pulse breaks.
+     - Integration notes, "Resets"
+   * - R3-6
+     - The update lane computes the decremented in-degree in D3 but reports the row in D6, and
+       counted from D3 the readiness path is 14 cycles.
+     - minor
+     - A row's in-degree is taken to reach zero in the lane cycle that writes back its last
+       partial sum and reports it (D6), as the plan counts the path (combine 1, queue 3, announce 1,
+       bank and table read 2, multiply 3, write 1). The row cannot be solved before its partial sum
+       is final. The specification states the start of the count.
+     - Specification, "Readiness latency"
+
+Later work that changes the architecture is reviewed in the same way, and its findings are added to
+this table.

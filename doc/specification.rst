@@ -417,8 +417,10 @@ Readiness latency
 ~~~~~~~~~~~~~~~~~
 
 The path from a row's in-degree reaching zero to its solved value being readable in the register
-file is limited to 12 cycles without contention. Counted from the stages above, the design takes
-11.
+file is limited to 12 cycles without contention. The in-degree is decremented in D3, but the row
+cannot be solved before its last partial sum is final, so the count starts in D6, the lane cycle
+that writes back that partial sum and the zero in-degree and reports the row to the combining
+buffer. Counted from the stages above, the design takes 11.
 
 .. list-table::
    :header-rows: 1
