@@ -18,9 +18,8 @@ STAMP_MODULUS = 256
 PAIRS_PER_BEAT = 4
 READY_MINIMUM = 16
 
-# cycles outside the solve core that the throughput figure counts, to be aligned with the RTL
-LOADER_CYCLES = 2
-OUTPUT_CYCLES = 3
+SLOTS_PER_BEAT = 8
+SLOTS_PER_LOADER_CYCLE = 2
 
 ROWS_ZERO = 1
 ROWS_LIMIT = 2
@@ -694,6 +693,13 @@ class TileResult:
         return 1000 * self.updates // self.cycles
 
 
+def loader_tail(tile):
+    # The beat with mat_tlast is accepted one cycle before the loader takes its first slot pair.
+    # The memory writes of the last pair land one cycle later, and the solve starts after them.
+    slots = (tile.rows + tile.nnz - 1) % SLOTS_PER_BEAT + 1
+    return 1 + ceil_div(slots, SLOTS_PER_LOADER_CYCLE) + 1
+
+
 def run_stream(beats, lanes=4):
     results = []
     for index, tile, code in Loader().run(beats):
@@ -706,9 +712,8 @@ def run_stream(beats, lanes=4):
         result.pairs = core.pairs
         result.updates = core.updates
         result.core = core
-        # the solve starts in the cycle after the loader's last cycle, and the final beat queued
-        # at the end of the done cycle is accepted OUTPUT_CYCLES edges later
-        result.cycles = LOADER_CYCLES + 1 + core.done + OUTPUT_CYCLES
+        # the final beat goes straight into the output register and is accepted on the next edge
+        result.cycles = loader_tail(tile) + core.done + 1
         results.append(result)
     return results
 

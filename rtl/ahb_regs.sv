@@ -2,6 +2,7 @@ module ahb_regs #(
   parameter int LANES = 4
 ) (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        hrst_n,
   input  logic        ahb_hsel,
   input  logic [11:2] ahb_haddr,
@@ -19,6 +20,7 @@ module ahb_regs #(
   output logic        abort,
   input  logic        busy,
   input  logic        solving,
+  input  logic        solve_cycle,
   input  logic        header,
   input  logic [9:0]  header_rows,
   input  logic [11:0] header_nnz,
@@ -45,19 +47,24 @@ module ahb_regs #(
 
   assign ahb_hresp = 1'b0;
 
-  // the address phase capture and HREADYOUT have no reset because they follow the bus, which is
-  // idle in reset
+  // address phase capture
+  // valid, mark and HREADYOUT take the raw hresetn, so nothing is captured while it is low. A
+  // transfer on the two edges before the synchronizer releases is still captured and held.
   logic       data_phase;
   logic       data_write;
   logic [9:0] data_address;
   logic       data_held;
+  logic       address_phase;
 
-  always_ff @(posedge hclk) begin
-    if (ahb_hready) begin
-      data_phase <= ahb_hsel && ahb_htrans[1];
-      data_write <= ahb_hwrite;
-      data_address <= ahb_haddr;
-      data_held <= !hrst_n;
+  assign address_phase = ahb_hsel && ahb_htrans[1];
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      data_phase <= 1'b0;
+      data_held <= 1'b0;
+    end else if (ahb_hready) begin
+      data_phase <= address_phase;
+      data_held <= address_phase && !hrst_n;
     end else if (ahb_hreadyout) begin
       data_phase <= 1'b0;
     end else if (hrst_n) begin
@@ -65,10 +72,19 @@ module ahb_regs #(
     end
   end
 
-  // a read waits one cycle, and a transfer taken in reset waits for the release
   always_ff @(posedge hclk) begin
     if (ahb_hready) begin
-      ahb_hreadyout <= !(ahb_hsel && ahb_htrans[1] && (!ahb_hwrite || !hrst_n));
+      data_write <= ahb_hwrite;
+      data_address <= ahb_haddr;
+    end
+  end
+
+  // a read waits one cycle, and a held transfer waits for the release
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ahb_hreadyout <= 1'b1;
+    end else if (ahb_hready) begin
+      ahb_hreadyout <= !(address_phase && (!ahb_hwrite || !hrst_n));
     end else if (!ahb_hreadyout) begin
       ahb_hreadyout <= !(data_held && !hrst_n);
     end
@@ -281,17 +297,17 @@ module ahb_regs #(
   end
 
   // counter inputs are registered first, so the adders start from local flops
-  logic       solving_q;
+  logic       solve_cycle_q;
   logic [2:0] updates_q;
   logic       tile_end_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      solving_q <= 1'b0;
+      solve_cycle_q <= 1'b0;
       updates_q <= '0;
       tile_end_q <= 1'b0;
     end else begin
-      solving_q <= solving;
+      solve_cycle_q <= solve_cycle;
       updates_q <= updates;
       tile_end_q <= tile_end;
     end
@@ -304,7 +320,7 @@ module ahb_regs #(
       update_total <= '0;
       tile_total <= '0;
     end else begin
-      if (solving_q && solve_cycles != '1) begin
+      if (solve_cycle_q && solve_cycles != '1) begin
         solve_cycles <= solve_cycles + 32'd1;
       end
       update_total <= update_total + 32'(updates_q);
@@ -312,7 +328,8 @@ module ahb_regs #(
     end
   end
 
-  // snapshot is loaded when the request rises and held while the acknowledge is high
+  // the snapshot has no reset, so it holds while the acknowledge is high, across a core reset too.
+  // Unlike an event it still loads during a core reset, which sends the cleared values to hclk.
   always_ff @(posedge core_clk) begin
     if (snap_request_sync && !snap_ack) begin
       snapshot <= {busy, solving, error_value, tile_rows, tile_nnz,

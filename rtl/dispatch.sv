@@ -6,7 +6,7 @@ module dispatch #(
 
   input  logic [1:0][15:0]          window_valid,
   input  logic [1:0][15:0][37:0]    window_entry,
-  output logic [1:0][15:0][4:0]     window_move,
+  output logic [1:0][15:0]          window_take,
   output logic [1:0][4:0]           window_taken,
 
   input  logic [3:0]                bank_blocked,
@@ -64,7 +64,7 @@ module dispatch #(
           held[w][e] = 1'b1;
         end
         for (int b = 0; b < 4; b++) begin
-          eligible[w][b][e] = window_valid[w][e] && bank == 2'(b) && !held[w][e] && !bank_blocked[b];
+          eligible[w][b][e] = window_valid[w][e] && bank == 2'(b) && !held[w][e];
         end
       end
     end
@@ -125,12 +125,13 @@ module dispatch #(
   end
 
   // age across the walkers: walker 1 wins a bank when its candidate is 1 to 127 cycles older
+  // a blocked bank drops out only here, since it blocks every candidate of that bank alike
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic [7:0] lead;
       lead = stamp[0][b] - stamp[1][b];
       second[b] = found[1][b] && (!found[0][b] || (lead != '0 && !lead[7]));
-      winning[b] = found[0][b] || found[1][b];
+      winning[b] = (found[0][b] || found[1][b]) && !bank_blocked[b];
       winner[b] = {second[b] ? data[1][b] : data[0][b], 2'(b)};
     end
   end
@@ -159,7 +160,7 @@ module dispatch #(
     end
   end
 
-  // window removal: each kept entry moves down by the number of winners ahead of it
+  // window removal: the walkers close the holes in the next cycle
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       logic [3:0] won;
@@ -168,16 +169,9 @@ module dispatch #(
         won[b] = selected[b] && (second[b] == (w == 1));
       end
       for (int e = 0; e < 16; e++) begin
-        logic       take;
-        logic [2:0] shift;
-        take = 1'b0;
-        shift = '0;
+        window_take[w][e] = 1'b0;
         for (int b = 0; b < 4; b++) begin
-          take = take | (first[w][b][e] & won[b]);
-          shift = shift + 3'(earlier[w][b][e] & won[b]);
-        end
-        for (int m = 0; m <= 4; m++) begin
-          window_move[w][e][m] = !take && shift == 3'(m);
+          window_take[w][e] = window_take[w][e] | (first[w][b][e] & won[b]);
         end
       end
       count = 3'(won[0]) + 3'(won[1]) + 3'(won[2]) + 3'(won[3]);

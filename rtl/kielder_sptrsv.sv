@@ -93,10 +93,11 @@ module kielder_sptrsv #(
 
   always_comb begin
     solve_error = 1'b1;
-    if (flush) begin
-      solve_error_code = 4'd13;
-    end else if (finish && no_progress) begin
+    if (finish) begin
       solve_error_code = 4'd11;
+      solve_error = no_progress;
+    end else if (flush) begin
+      solve_error_code = 4'd13;
     end else begin
       solve_error_code = 4'd12;
       solve_error = lane_underflow != '0;
@@ -108,6 +109,7 @@ module kielder_sptrsv #(
     .LANES (LANES)
   ) u_regs (
     .hclk             (hclk),
+    .hresetn          (hresetn),
     .hrst_n           (hrst_sync_n),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr[11:2]),
@@ -123,7 +125,8 @@ module kielder_sptrsv #(
     .enable           (enable),
     .abort            (abort),
     .busy             (load_busy || solving),
-    .solving          (solving && !stall),
+    .solving          (solving),
+    .solve_cycle      (solving && !stall),
     .header           (header),
     .header_rows      (header_rows),
     .header_nnz       (header_nnz),
@@ -217,6 +220,8 @@ module kielder_sptrsv #(
 
   // an abort in the solve_start cycle has left the loader's reach, so it flushes too; a rejected
   // tile clears the rows its records made ready during the load
+  // an abort in the final cycle clears only empty solve units, and the tile keeps its final beat
+  // and its own code. Leaving finish out of flush keeps it off the reset fan-out.
   assign flush = (abort && (solving || solve_start)) || flush_held;
   assign solve_reset = !core_rst_sync_n || flush || reject;
 
@@ -297,7 +302,7 @@ module kielder_sptrsv #(
   logic [1:0][15:0][37:0] window_entry;
   logic [3:0][1:0]        hold_valid;
   logic [3:0][1:0][6:0]   hold_address;
-  logic [1:0][15:0][4:0]  window_move;
+  logic [1:0][15:0]       window_take;
   logic [1:0][4:0]        window_taken;
   logic [1:0][15:0]       walker_reference;
   logic [1:0][15:0]       walker_walked;
@@ -326,7 +331,7 @@ module kielder_sptrsv #(
       .memory_data     (nonzero_data),
       .window_valid    (window_valid[w]),
       .window_entry    (window_entry[w]),
-      .window_move     (window_move[w]),
+      .window_take     (window_take[w]),
       .window_taken    (window_taken[w]),
       .stamp           (stamp),
       .hold_valid      (hold_valid),
@@ -405,7 +410,7 @@ module kielder_sptrsv #(
     .rst             (solve_reset),
     .window_valid    (window_valid),
     .window_entry    (window_entry),
-    .window_move     (window_move),
+    .window_take     (window_take),
     .window_taken    (window_taken),
     .bank_blocked    (bank_blocked),
     .issue_valid     (issue_valid),
@@ -681,7 +686,7 @@ module kielder_sptrsv #(
     .clk        (core_clk),
     .gclk       (gclk),
     .rst_n      (core_rst_sync_n),
-    .flush      (flush),
+    .flush      (flush && !finish),
     .pair_valid (pair_valid),
     .pair_row   (pair_row),
     .pair_x     (pair_x),

@@ -161,7 +161,6 @@ module ready_queue #(
   logic [4:0]        free_count;
   logic [4:0]        ending_count;
   logic signed [6:0] margin;
-  logic signed [6:0] capacity;
   logic [1:0]        granted_count;
   logic [4:0]        released_count;
 
@@ -175,8 +174,18 @@ module ready_queue #(
     end
     ending_count = (5'(part[0]) + 5'(part[1])) + (5'(part[2]) + 5'(part[3]));
     margin = 7'(free_count) - 7'(reserved[0]) - 7'(reserved[1]);
-    capacity = margin + 7'(ending_count);
   end
+
+  // the count of ending slots arrives late, so it is compared with thresholds taken from the margin
+  logic signed [6:0] need_one;
+  logic signed [6:0] need_two;
+  logic              room_one;
+  logic              room_two;
+
+  assign need_one = 7'sd1 - margin;
+  assign need_two = 7'sd2 - margin;
+  assign room_one = $signed({2'd0, ending_count}) >= need_one;
+  assign room_two = $signed({2'd0, ending_count}) >= need_two;
 
   // unpack buffer of two entries, kept in order and packed from entry 0
   logic [7:0]      unpack_valid;
@@ -185,7 +194,6 @@ module ready_queue #(
   logic [1:0]      offer;
   logic [1:0][7:0] offer_select;
   logic [1:0][8:0] offer_ahead;
-  logic [7:0]      handed;
   logic [1:0]      handed_count;
 
   // offers depend on registers only; admission decides late which of them leave
@@ -209,70 +217,77 @@ module ready_queue #(
   end
 
   always_comb begin
-    start_valid[0] = offer[0] && capacity >= 7'sd1;
-    start_valid[1] = offer[1] && capacity >= (offer[0] && capacity >= 7'sd1 ? 7'sd2 : 7'sd1);
-    handed = (start_valid[0] ? offer_select[0] : 8'd0) | (start_valid[1] ? offer_select[1] : 8'd0);
+    start_valid[0] = offer[0] && room_one;
+    start_valid[1] = offer[1] && (offer[0] ? room_two : room_one);
     handed_count = 2'(start_valid[0]) + 2'(start_valid[1]);
   end
 
-  // rows left after the hand-out, then the arriving entry behind them
-  logic [7:0]      kept_valid;
-  logic [7:0][8:0] kept_row;
-  logic [3:0]      arriving_valid;
-  logic [2:0]      arriving_count;
+  // The next unpack register is formed for each of the four hand-out outcomes from registers and
+  // the queue data, and admission picks one at the end, because it settles late in the cycle.
+  logic [3:0]            arriving_valid;
+  logic [2:0]            arriving_count;
+  logic [3:0][7:0]       outcome_valid;
+  logic [3:0][7:0][8:0]  outcome_row;
+  logic [3:0][3:0]       outcome_count;
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      kept_row[i] = '0;
-      for (int g = 0; g <= 2; g++) begin
-        if (i + g < 8) begin
-          logic [1:0] moved;
-          moved = 2'(start_valid[0] && offer_ahead[0][i+g]) + 2'(start_valid[1] && offer_ahead[1][i+g]);
-          if (!handed[i+g] && moved == 2'(g)) begin
-            kept_row[i] = kept_row[i] | unpack_row[i+g];
-          end
-        end
-      end
-      kept_valid[i] = 4'(i) + 4'(handed_count) < unpack_count;
-    end
     for (int k = 0; k < 4; k++) begin
       arriving_valid[k] = read_flight && queue_read_data[16*k+15];
     end
     arriving_count = 3'(arriving_valid[0]) + 3'(arriving_valid[1]) + 3'(arriving_valid[2]) + 3'(arriving_valid[3]);
   end
 
-  assign unpack_room = unpack_count <= 4'd4 + 4'(handed_count);
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [1:0] taken;
+      logic [7:0] gone;
+      logic [1:0] gone_count;
+      taken = 2'(c);
+      gone = (taken[0] ? offer_select[0] : 8'd0) | (taken[1] ? offer_select[1] : 8'd0);
+      gone_count = 2'(taken[0]) + 2'(taken[1]);
+      for (int i = 0; i < 8; i++) begin
+        logic [3:0] offset;
+        logic [8:0] kept_row;
+        kept_row = '0;
+        for (int g = 0; g <= 2; g++) begin
+          if (i + g < 8) begin
+            logic [1:0] moved;
+            moved = 2'(taken[0] && offer_ahead[0][i+g]) + 2'(taken[1] && offer_ahead[1][i+g]);
+            if (!gone[i+g] && moved == 2'(g)) begin
+              kept_row = kept_row | unpack_row[i+g];
+            end
+          end
+        end
+        offset = (4'(i) - unpack_count) + 4'(gone_count);
+        if (4'(i) + 4'(gone_count) < unpack_count) begin
+          outcome_valid[c][i] = 1'b1;
+          outcome_row[c][i] = kept_row;
+        end else begin
+          outcome_valid[c][i] = offset < 4'd4 && arriving_valid[offset[1:0]];
+          outcome_row[c][i] = queue_read_data[16*offset[1:0] +: 9];
+        end
+      end
+      outcome_count[c] = unpack_count - 4'(gone_count) + 4'(arriving_count);
+    end
+  end
+
+  // room for a read after the hand-out, with the compares ahead of the late hand-out count
+  assign unpack_room = unpack_count <= 4'd4
+                    || (handed_count == 2'd1 && unpack_count <= 4'd5)
+                    || (handed_count == 2'd2 && unpack_count <= 4'd6);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       unpack_valid <= '0;
       unpack_count <= '0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
-        logic [3:0] offset;
-        offset = (4'(i) - unpack_count) + 4'(handed_count);
-        if (kept_valid[i]) begin
-          unpack_valid[i] <= 1'b1;
-        end else if (offset < 4'd4) begin
-          unpack_valid[i] <= arriving_valid[offset[1:0]];
-        end else begin
-          unpack_valid[i] <= 1'b0;
-        end
-      end
-      unpack_count <= unpack_count - 4'(handed_count) + 4'(arriving_count);
+      unpack_valid <= outcome_valid[start_valid];
+      unpack_count <= outcome_count[start_valid];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      logic [3:0] offset;
-      offset = (4'(i) - unpack_count) + 4'(handed_count);
-      if (kept_valid[i]) begin
-        unpack_row[i] <= kept_row[i];
-      end else begin
-        unpack_row[i] <= queue_read_data[16*offset[1:0] +: 9];
-      end
-    end
+    unpack_row <= outcome_row[start_valid];
   end
 
   // allocation of the lowest free slots

@@ -25,7 +25,7 @@ module walker (
   input  logic [3:0][1:0][6:0] hold_address,
   output logic [15:0]       window_valid,
   output logic [15:0][37:0] window_entry,
-  input  logic [15:0][4:0]  window_move,
+  input  logic [15:0]       window_take,
   input  logic [4:0]        window_taken,
 
   output logic [15:0]       slot_reference,
@@ -48,26 +48,27 @@ module walker (
   logic        flight_select;
 
   logic [4:0]  window_count;
+  logic [4:0]  occupancy;
 
-  // issue of the next nonzero word
+  // the size and end flag of the next word are kept in registers, because the issue decision
+  // feeds the memory grant, the column hand-over and the allocation FIFO in the same cycle
+  logic [2:0]  issue_count;
+  logic        current_last;
+
   logic [11:0] word_end;
   logic [11:0] issue_ptr;
-  logic [2:0]  issue_count;
-  logic [5:0]  window_demand;
   logic        issue;
   logic        current_ends;
   logic        consume;
 
   assign word_end = {current_ptr[11:2] + 10'd1, 2'b00};
-  assign issue_ptr = (current_end < word_end) ? current_end : word_end;
-  assign issue_count = 3'(issue_ptr - current_ptr);
-  assign window_demand = 6'(window_count) + 6'(flight_count) + 6'(issue_count);
+  assign issue_ptr = current_last ? current_end : word_end;
 
-  assign memory_request = current_valid && window_demand <= 6'd16;
+  assign memory_request = current_valid && 6'(occupancy) + 6'(issue_count) <= 6'd16;
   assign memory_select = current_ptr[2];
   assign memory_address = current_ptr[10:3];
   assign issue = memory_request && memory_grant;
-  assign current_ends = issue && issue_ptr == current_end;
+  assign current_ends = issue && current_last;
 
   assign ptr_write = issue;
   assign ptr_write_slot = current_slot;
@@ -95,6 +96,30 @@ module walker (
       current_end <= entry_end;
     end else if (issue) begin
       current_ptr <= issue_ptr;
+    end
+  end
+
+  // next word of a new column and of the current one, both ready before the late select
+  logic        entry_last;
+  logic [2:0]  entry_count;
+  logic [11:0] following_end;
+  logic        following_last;
+  logic [2:0]  following_count;
+
+  // end <= word end, split so the two word compares run side by side on the late read data
+  assign entry_last = entry_end[11:2] <= entry_ptr[11:2] || (entry_end[11:2] == entry_ptr[11:2] + 10'd1 && entry_end[1:0] == 2'd0);
+  assign entry_count = entry_last ? 3'(entry_end - entry_ptr) : 3'd4 - 3'(entry_ptr[1:0]);
+  assign following_end = {word_end[11:2] + 10'd1, 2'b00};
+  assign following_last = current_end <= following_end;
+  assign following_count = following_last ? 3'(current_end - word_end) : 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (consume) begin
+      current_last <= entry_last;
+      issue_count <= entry_count;
+    end else if (issue) begin
+      current_last <= following_last;
+      issue_count <= following_count;
     end
   end
 
@@ -145,19 +170,48 @@ module walker (
     end
   end
 
-  // window append below the occupied entries, then compaction
+  // The window keeps the holes of the slots that dispatch took in the previous cycle and closes
+  // them one cycle later, so the compaction is steered by registers. Only the valid bits wait for
+  // dispatch. Each cycle opens at most four holes, which leaves room for the arriving word.
+  logic [15:0][4:0]  move;
+
+  always_comb begin
+    logic [2:0] holes;
+    holes = '0;
+    for (int j = 0; j < 16; j++) begin
+      for (int s = 0; s <= 4; s++) begin
+        move[j][s] = window_valid[j] && holes == 3'(s);
+      end
+      holes = holes + 3'(!window_valid[j] && holes != 3'd7);
+    end
+  end
+
+  // compaction, then the arriving word below the kept entries
+  logic [15:0][36:0] compact_entry;
+  logic [15:0]       compact_taken;
   logic [15:0]       extended_valid;
   logic [15:0][37:0] extended_entry;
-  logic [15:0]       compact_valid;
-  logic [15:0][37:0] compact_entry;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      compact_entry[i] = '0;
+      compact_taken[i] = 1'b0;
+      for (int s = 0; s <= 4; s++) begin
+        if (i + s < 16) begin
+          compact_entry[i] = compact_entry[i] | (move[i+s][s] ? window_entry[i+s][36:0] : 37'd0);
+          compact_taken[i] = compact_taken[i] | (move[i+s][s] & window_take[i+s]);
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       logic [4:0] offset;
       offset = 5'(i) - window_count;
       if (5'(i) < window_count) begin
-        extended_valid[i] = window_valid[i];
-        extended_entry[i][36:0] = window_entry[i][36:0];
+        extended_valid[i] = !compact_taken[i];
+        extended_entry[i][36:0] = compact_entry[i];
       end else begin
         extended_valid[i] = offset < 5'(flight_count);
         extended_entry[i][36:0] = arrival[offset[1:0]];
@@ -171,31 +225,19 @@ module walker (
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      compact_valid[i] = 1'b0;
-      compact_entry[i] = '0;
-      for (int s = 0; s <= 4; s++) begin
-        if (i + s < 16) begin
-          if (window_move[i+s][s]) begin
-            compact_valid[i] = compact_valid[i] | extended_valid[i+s];
-            compact_entry[i] = compact_entry[i] | extended_entry[i+s];
-          end
-        end
-      end
-    end
-  end
-
-  // new count from the arrivals and the number of slots dispatch took
+  // new counts from the arrivals and the number of slots dispatch took
   logic [4:0] count_after;
+  logic [4:0] occupancy_after;
 
   always_comb begin
-    logic [4:0] count_before;
-    count_before = window_count + 5'(flight_count);
+    logic [4:0] occupancy_before;
+    occupancy_before = occupancy + (issue ? 5'(issue_count) : 5'd0);
     count_after = '0;
+    occupancy_after = '0;
     for (int m = 0; m <= 4; m++) begin
       if (window_taken[m]) begin
-        count_after = count_after | (count_before - 5'(m));
+        count_after = count_after | (occupancy - 5'(m));
+        occupancy_after = occupancy_after | (occupancy_before - 5'(m));
       end
     end
   end
@@ -204,14 +246,16 @@ module walker (
     if (rst) begin
       window_valid <= '0;
       window_count <= '0;
+      occupancy <= '0;
     end else begin
-      window_valid <= compact_valid;
+      window_valid <= extended_valid;
       window_count <= count_after;
+      occupancy <= occupancy_after;
     end
   end
 
   always_ff @(posedge clk) begin
-    window_entry <= compact_entry;
+    window_entry <= extended_entry;
   end
 
   // register file slots still in use by this walker
@@ -235,5 +279,16 @@ module walker (
   end
 
   assign busy = current_valid || next_valid || flight_valid || window_count != '0;
+
+  // occupancy tracks the window and the word in flight, and no kept entry is more than four holes up
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (occupancy == window_count + 5'(flight_count));
+      assert ($countones(window_valid) == 32'(window_count));
+      for (int j = 0; j < 16; j++) begin
+        assert (!window_valid[j] || move[j] != '0);
+      end
+    end
+  end
 
 endmodule
