@@ -12,10 +12,12 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
-  // a read of the address being written returns the old word
+  // a read of the word being written, or an edge without a read, leaves the output undefined
   always_ff @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in && !(wen_in && waddr_in == raddr_in)) begin
       rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= 'x;
     end
   end
 
