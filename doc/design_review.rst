@@ -142,9 +142,10 @@ yet in place is marked pending.
        the first cycle after release, with HREADY driven high by another slave, is lost but answered
        OKAY.
      - serious
-     - The address-phase capture flops and ``ahb_hreadyout`` have no reset, and ``ahb_hreadyout`` is
-       high while no transfer is captured. A transfer captured while the register logic is in reset
-       is held with ``ahb_hreadyout`` low and served after release.
+     - The address-phase capture flops keep capturing while the register logic is in reset, and
+       ``ahb_hreadyout`` is high while no transfer is captured. A transfer captured while the
+       register logic is in reset is held with ``ahb_hreadyout`` low and served after release.
+       R3-3 later gave ``ahb_hreadyout`` and the capture valid bits a reset from ``hresetn`` itself.
      - Bench run fabric_reset, with HREADY driven apart from HREADYOUT and a write in the first
        cycle after release
    * - R2-4
@@ -172,7 +173,7 @@ yet in place is marked pending.
      - moderate
      - An abort that reaches the solve in its final cycle or later has no effect, and the order of
        same-cycle errors is stated.
-     - pending
+     - pending (a scratch sweep of an abort over every cycle of four tiles passed; no bench run yet)
    * - R3-3
      - ``ahb_hreadyout`` and the address-phase capture flops have no reset. In a four-state
        simulation with HREADY taken from HREADYOUT the X never clears, and a power-up value can

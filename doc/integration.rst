@@ -43,7 +43,8 @@ Resets
 ------
 
 ``core_rst_n`` and ``hresetn`` are asynchronous, active low, and synchronized inside the block.
-Either can be asserted alone, in mid-traffic, and the block gives the outcome below.
+``hresetn`` also acts directly on three flops of the AHB-Lite port (see "AHB-Lite during a fabric
+reset"). Either can be asserted alone, in mid-traffic, and the block gives the outcome below.
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +60,10 @@ Either can be asserted alone, in mid-traffic, and the block gives the outcome be
        ``STATUS.CORE_RESET_SEEN`` is set and stays set until software clears it. After release the
        loader drops matrix beats until the next header beat.
    * - ``hresetn`` alone
-     - The registers return to their reset values, and ``CTRL.ENABLE`` falls. A tile in progress
-       finishes and its solution is sent. No new tile is taken until software sets ``CTRL.ENABLE``
-       again. No control event is created or repeated.
+     - The registers return to their reset values, and ``CTRL.ENABLE`` falls. ``ahb_hreadyout``
+       is high from the assertion on. A tile in progress finishes and its solution is sent. No new
+       tile is taken until software sets ``CTRL.ENABLE`` again. No control event is created or
+       repeated.
 
 ``core_rst_n`` must be held low for at least two ``hclk`` periods. ``STATUS.CORE_RESET_SEEN`` is set
 from a synchronized copy of the core reset in ``hclk``, and a shorter reset can pass without being
@@ -82,14 +84,21 @@ next header, a stream cut in mid-tile is not taken as a new tile.
 AHB-Lite during a fabric reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bus must be idle while ``hresetn`` is low, as the AHB rules require, and ``hclk`` must run for
-at least two cycles during the reset with ``ahb_hready`` high. The address-phase flops and
-``ahb_hreadyout`` have no reset and take defined values from the idle bus on those edges, after
-which ``ahb_hreadyout`` is high until a transfer arrives. A transfer sampled on the first two
-``hclk`` edges after ``hresetn`` rises, while the register logic is still in reset, is held with
-``ahb_hreadyout`` low until that logic has left reset, and is then served. The interconnect must
-therefore build ``ahb_hready`` from the ``ahb_hreadyout`` of the selected slave. A data phase in
-progress when ``hresetn`` asserts is abandoned, and a write in it takes no effect.
+The bus must be idle while ``hresetn`` is low, as the AHB rules require. ``hresetn`` sets
+``ahb_hreadyout`` and clears the valid and mark bits of the address-phase capture directly, without
+waiting for an ``hclk`` edge. ``ahb_hreadyout`` is therefore high from the assertion on and
+throughout the reset, and a transfer sampled during the reset is ignored. No ``hclk`` edge with
+``ahb_hready`` high is needed during the reset for ``ahb_hreadyout`` to be defined. A transfer
+sampled on the first two ``hclk`` edges after ``hresetn`` rises, while the register logic is still
+in reset, is held with ``ahb_hreadyout`` low until that logic has left reset, and is then served.
+The interconnect must therefore build ``ahb_hready`` from the ``ahb_hreadyout`` of the selected
+slave. A data phase in progress when ``hresetn`` asserts is abandoned, and a write in it takes no
+effect.
+
+Because ``hresetn`` reaches these flops directly, its release must follow a rising edge of ``hclk``
+within the AHB-Lite input delay of 1.1 ns, as the AHB rules require. Its assertion may be
+asynchronous. A master reset by the same ``hresetn`` presents its first transfer one cycle after the
+release at the earliest, which keeps the release clear of any edge that samples a transfer.
 
 
 Pins
@@ -176,5 +185,6 @@ inactive. ``scan_en`` also enables all clock gates inside the block. It must be 
 operation.
 
 There are 16 chains, balanced within one flop, with lock-up latches where a chain passes from one
-clock domain to the other. The reset synchronizers, the other synchronizers and the asynchronously
-cleared stream port flops are not on the chains. The chain lengths are recorded in the runs record.
+clock domain to the other. The reset synchronizers, the other synchronizers, the asynchronously
+cleared stream port flops, and ``ahb_hreadyout`` with the valid and mark bits of the AHB
+address-phase capture are not on the chains. The chain lengths are recorded in the runs record.

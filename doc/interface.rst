@@ -364,7 +364,8 @@ The STATUS fields have the following meaning.
      - A tile is in progress, from its header beat until its final solution beat is accepted
    * - 2
      - SOLVING
-     - The core is in the solve phase, from cycle S until the final beat is queued
+     - The core is in the solve phase, from cycle S until the final beat is queued, stalled cycles
+       included
    * - 3
      - CORE_RESET_SEEN
      - Set in each cycle in which CORE_IN_RESET is 1, cleared by a write of 1 or a fabric reset
@@ -452,19 +453,22 @@ Error codes
      - Solve completes, solution values not specified
    * - 13
      - ABORTED
-     - ABORT event in load or solve
+     - ABORT event that reaches the load, or the solve before its final cycle
      - Rejected in load, cleared in solve
 
 For a rejected tile the loader stops writing, drops beats up to and including the one with
 ``mat_tlast``, and the engine then emits one beat with ``sol_tlast`` and no valid pair. When the
-faulty beat carries ``mat_tlast``, nothing more is dropped. The loader then waits for the next beat
-with ``mat_tuser``. A header found by HEADER_INSIDE is dropped with its tile up to the next
-``mat_tlast``.
+faulty beat carries ``mat_tlast``, nothing more is dropped. An abort after the beat with
+``mat_tlast`` was accepted but before the solve starts also drops nothing more, because the loader
+holds that beat until it has taken its last slots and ``mat_tready`` stays low. The loader then
+waits for the next beat with ``mat_tuser``. A header found by HEADER_INSIDE is dropped with its tile
+up to the next ``mat_tlast``.
 
 An abort in the solve clears the solve pipeline, drops the pairs not yet packed into a beat, and
-emits one beat with ``sol_tlast`` and no valid pair after the beats already queued. An abort in
-IDLE, in FINISH, or during the drain of a rejected tile has no effect beyond completing its
-handshake.
+emits one beat with ``sol_tlast`` and no valid pair after the beats already queued. An abort that
+reaches the solve in its final cycle, in which the final beat is queued, has no effect, and the tile
+ends with its own final beat and error code. An abort in IDLE, in FINISH, or during the drain of a
+rejected tile has no effect beyond completing its handshake either.
 
 ERROR keeps the first code and ignores later ones. When one beat holds several faults, the code is
 chosen in the following order.
@@ -479,6 +483,10 @@ chosen in the following order.
 4. On the expected last beat, COLUMN_LENGTH, COLUMN_ORDER and BAD_SLOT for the end-of-tile
    conditions, in that order.
 5. LAST_EARLY, then LAST_LATE.
+
+An abort that reaches the loader in the cycle in which it checks a beat records ABORTED, and that
+beat is not checked. An abort in the solve cycle of an INDEGREE_UNDERFLOW records ABORTED.
+NO_PROGRESS is found in the final cycle of the solve, where an abort has no effect, so it is kept.
 
 
 Shared resources and order
@@ -543,14 +551,14 @@ the order is free.
        snapshot latency reads return the cleared core values, and CORE_IN_RESET reads 1.
    * - AHB-Lite access while ``hresetn`` is low
      - Not allowed by the AHB rules, and the bus must be idle. A transfer sampled in that time is
-       treated as one sampled on the edges after ``hresetn`` rises.
+       ignored, and ``ahb_hreadyout`` stays high.
    * - AHB-Lite transfer sampled before the fabric reset synchronizer releases, on the first two
        ``hclk`` edges after ``hresetn`` rises
      - Held with ``ahb_hreadyout`` low until the first cycle after the release, then completed
        normally in the next cycle. It is never lost or answered without effect.
    * - AHB-Lite data phase pending when ``hresetn`` asserts
      - Abandoned. A write takes no effect, a read returns data that is not specified, and
-       ``ahb_hreadyout`` is high from the next edge.
+       ``ahb_hreadyout`` is high from the assertion on.
    * - Write followed by a read of the same register
      - The read returns the value after the write.
    * - Write of 1 to STATUS[3] while CORE_IN_RESET is 1
@@ -565,6 +573,8 @@ the order is free.
      - Order free. ERROR holds 0 or the new code.
    * - CLEAR_COUNTERS in the core cycle in which a counter advances
      - Order free. The counter holds 0 or the advanced count.
+   * - ABORT reaching the solve in its final cycle (F)
+     - No effect. The tile ends with its own final beat and error code, NO_PROGRESS included.
    * - ``CTRL.ENABLE`` cleared during a tile
      - The tile finishes, and no new header is taken until ENABLE is set again.
 

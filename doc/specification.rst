@@ -606,23 +606,34 @@ empty (see "Packer and completion"), so every late update and the error it recor
 tile that caused them, and the next tile starts from clean memories. NO_PROGRESS ends the tile, and
 its final beat carries the pairs that the packer holds.
 
-An abort during the load rejects the tile with ABORTED and drains it to ``mat_tlast``. An abort in
-SOLVE, or in the cycle before S, clears the solve pipeline in one enabled cycle, returning the solve
-units to their reset state and dropping the packer's pairs, and the engine emits one beat with
-``sol_tlast`` and all pair valid bits clear. A beat already in the output register or the skid entry
-is still sent. An abort that fires in a stalled cycle is held and takes effect in the next enabled
-cycle. An abort in IDLE, in FINISH or during the drain of a rejected tile has no effect.
+An abort that reaches the loader while it loads a tile, up to cycle S - 2 in which it takes the last
+slots of the beat with ``mat_tlast``, rejects the tile with ABORTED, and the loader drains the tile
+to ``mat_tlast``. The beat with ``mat_tlast`` stays in the loader's input register until its last
+slots are taken, so an abort in cycles A + 1 to S - 2 drains only that beat, drops nothing of the
+next tile and leaves ``mat_tready`` low. An abort that reaches the solve in cycle S - 1, or in SOLVE
+before cycle F, clears the solve pipeline in one enabled cycle. This returns the solve units to
+their reset state and drops the packer's pairs, and the engine emits one beat with ``sol_tlast`` and
+all pair valid bits clear. A beat already in the output register or the skid entry is still sent.
+An abort that fires in a stalled cycle is held and takes effect in the next enabled cycle. An abort
+that reaches the solve in cycle F, stalled or not, or later has no effect, and the tile ends with
+its own final beat and error code. An abort in IDLE, in FINISH or during the drain of a rejected
+tile has no effect either.
+
+An abort that reaches the loader in a cycle in which it checks a beat records ABORTED, and that beat
+is not checked. An abort in the solve cycle of an INDEGREE_UNDERFLOW records ABORTED. NO_PROGRESS is
+found only in cycle F, where an abort has no effect, so NO_PROGRESS is kept.
 
 
 Resets
 ------
 
 ``core_rst_n`` and ``hresetn`` are asynchronous and active low, and each has a ``reset_sync`` in its
-own domain. The synchronizer is two ``DFFASRHQNx1_ASAP7_75t_R`` flops that assert at once and
+own domain. The synchronizer is two ``DFFASRHQNx1_ASAP7_75t_L`` flops that assert at once and
 release after two edges of their clock. Its output clears asynchronously the core port flops that
 accept or present a transfer, ``mat_tready`` and ``sol_tvalid``, so that no stream transfer
 completes from the asserting edge on. All other logic uses a synchronous reset from the synchronizer
-output. In the solve units it is combined with the abort flush and the clear of a rejected tile.
+output, except the AHB flops described below and the core-side flops named in "Clock-domain
+crossings". In the solve units it is combined with the abort flush and the clear of a rejected tile.
 
 The core reset clears the stall register, which keeps the gated clocks running while the reset is
 held, and the units on ``gclk`` see it.
@@ -648,19 +659,28 @@ A fabric reset alone has the following outcome.
 - Pending event requests fall. An event whose request had not yet reached the core is not raised,
   and none is repeated.
 - A data phase pending on the AHB-Lite port when ``hresetn`` falls is abandoned. A write takes no
-  effect, a read returns data that is not specified, and ``ahb_hreadyout`` is high from the next
-  edge.
+  effect, a read returns data that is not specified, and ``ahb_hreadyout`` is high from the moment
+  ``hresetn`` falls.
 
-The AHB address-phase capture flops and ``ahb_hreadyout`` have no reset. They follow the bus and
-take defined values on the first ``hclk`` edge with ``ahb_hready`` high, which the bus gives while
-it is idle in reset. ``ahb_hreadyout`` is high except in the wait state of a read and while a
-transfer captured in reset is held. The register logic stays in reset until the synchronizer
-releases, on the second rising edge of ``hclk`` after ``hresetn`` rises. A transfer whose address
-phase is sampled before that release, in the reset or on those two edges, is captured with a mark,
-and ``ahb_hreadyout`` goes low on that edge. It stays low until the first cycle after the release,
-in which a read fetches its data. The transfer then completes in the next cycle with
-``ahb_hreadyout`` high, and a write takes effect at its end. A transfer is therefore never lost or
-answered OKAY without effect because the register logic was in reset.
+``ahb_hreadyout`` is set, and the valid and mark bits of the AHB address-phase capture are cleared,
+asynchronously by ``hresetn`` itself rather than by its synchronizer. While ``hresetn`` is low, with
+or without ``hclk``, ``ahb_hreadyout`` is therefore high and no transfer is captured. The captured
+address and direction have no reset, because they are used only with the valid bit.
+``ahb_hreadyout`` is high except in the wait state of a read and while a transfer captured before
+the release is held. The register logic stays in reset until the synchronizer releases, on the
+second rising edge of ``hclk`` after ``hresetn`` rises. A transfer whose address phase is sampled on
+one of those two edges is captured with a mark, and ``ahb_hreadyout`` goes low on that edge. It
+stays low until the first cycle after the release, in which a read fetches its data. The transfer
+then completes in the next cycle with ``ahb_hreadyout`` high, and a write takes effect at its end. A
+transfer is therefore never lost or answered OKAY without effect because the register logic was in
+reset.
+
+``ahb_hreadyout`` and the valid and mark bits are ``DFFASRHQNx1`` cells, so the release of
+``hresetn`` has recovery and removal checks against ``hclk`` at them. A check can fail only on an edge that samples a transfer, because
+on any other edge their data inputs equal their reset values. The AHB-Lite rules release
+``hresetn`` after a rising edge of ``hclk``, and a master reset by the same ``hresetn`` presents its
+first transfer one cycle later at the earliest. Timing analysis checks the release with the input
+delay of the AHB-Lite port.
 
 
 Clock-domain crossings
@@ -700,7 +720,7 @@ read through snapshots.
      - ``sync_bit``
    * - Snapshot data
      - core to hclk
-     - No synchronizer, stable while the acknowledge is high
+     - No synchronizer, snapshot register not reset and stable while the acknowledge is high
 
 Each event (ABORT, CLEAR_ERROR, CLEAR_COUNTERS) is a level request in ``hclk``, cleared by the
 fabric reset, and a level acknowledge in the core. ``hclk`` raises the request on a write of 1 only
@@ -713,10 +733,15 @@ without firing, and a request acknowledged before a core reset is not seen again
 reaches the loader and the solve one cycle after it fires, and CLEAR_ERROR and CLEAR_COUNTERS act in
 the cycle in which they fire. A reset of either side alone can neither create nor repeat an event.
 
-Snapshots use the same four-phase handshake with data. ``hclk`` raises the snapshot request. The
-core loads its snapshot register when the synchronized request rises and raises its acknowledge.
-``hclk`` copies the snapshot into its shadow register when the synchronized acknowledge is high and
-drops the request, and the core drops the acknowledge when the synchronized request falls. ``hclk``
+Snapshots use the same handshake with data. ``hclk`` raises the snapshot request when the request
+and the synchronized acknowledge are both low, and drops it when the synchronized acknowledge is
+high, copying the snapshot register into its shadow register on that edge. In the core the snapshot
+request synchronizer, the snapshot acknowledge and the snapshot register are not reset. The
+acknowledge follows the synchronized request in every cycle, and the snapshot register loads the
+core values in the cycle in which the synchronized request is high and the acknowledge is low. The
+register is therefore stable while the acknowledge is high, and a core reset can neither change it
+while ``hclk`` copies it nor stop the handshake. Unlike an event, the snapshot also loads during a
+core reset, so that the cleared core values reach the shadow within the snapshot latency. ``hclk``
 requests snapshots continuously, and an AHB read returns the shadow without waiting.
 
 
@@ -730,11 +755,11 @@ test enable of all clock gates, which keeps the gated clocks running during shif
 There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, balanced within one flop and
 stitched after placement in placement order. ``scan_out`` is tied to zero in the RTL. A chain that
 passes from one clock domain to the other gets a lock-up latch at that point. Because ASAP7 has no
-scan flop with an asynchronous reset, the reset synchronizers and the asynchronously cleared
-``mat_tready`` and ``sol_tvalid`` flops stay off the chains. The ``sync_bit`` flops stay off the
-chains as well, and no chain ends on a synchronizer first stage. The AHB address-phase capture flops
-and ``ahb_hreadyout`` have no reset and are scanned like other flops. The flop count of each chain
-is recorded in the runs record.
+scan flop with an asynchronous reset, the reset synchronizers, the asynchronously cleared
+``mat_tready`` and ``sol_tvalid`` flops, and ``ahb_hreadyout`` with the valid and mark bits of the
+AHB address-phase capture stay off the chains. The ``sync_bit`` flops stay off the chains as well,
+and no chain ends on a synchronizer first stage. The flop count of each chain is recorded in the
+runs record.
 
 
 Memories
