@@ -173,7 +173,7 @@ yet in place is marked pending.
      - moderate
      - An abort that reaches the solve in its final cycle or later has no effect, and the order of
        same-cycle errors is stated.
-     - pending (a scratch sweep of an abort over every cycle of four tiles passed; no bench run yet)
+     - pending
    * - R3-3
      - ``ahb_hreadyout`` and the address-phase capture flops have no reset. In a four-state
        simulation with HREADY taken from HREADYOUT the X never clears, and a power-up value can
