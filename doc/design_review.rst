@@ -165,7 +165,8 @@ yet in place is marked pending.
      - serious
      - An abort in the loader tail rejects its own tile and drops nothing more, and ``mat_tready``
        stays low until the final beat of the rejected tile is accepted.
-     - pending
+     - Bench run registers, an abort swept over 50 cycles from the load through the loader tail to
+       the final solve cycle, each followed by a tile that must solve
    * - R3-2
      - An abort that reaches the solve in its final cycle meets the completion rule. The tile could
        end with its pairs and error 0, with an empty final beat and ABORTED, or with two
@@ -173,7 +174,7 @@ yet in place is marked pending.
      - moderate
      - An abort that reaches the solve in its final cycle or later has no effect, and the order of
        same-cycle errors is stated.
-     - pending
+     - Bench run registers, the same sweep: a tile ends either aborted or complete, never both
    * - R3-3
      - ``ahb_hreadyout`` and the address-phase capture flops have no reset. In a four-state
        simulation with HREADY taken from HREADYOUT the X never clears, and a power-up value can

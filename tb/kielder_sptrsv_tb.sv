@@ -34,6 +34,7 @@ module kielder_sptrsv_tb;
 
   localparam int KIND_RECORD = 0;
   localparam int KIND_ABORTED_SOLVE = 1;
+  localparam int KIND_ABORTED_OR_RECORD = 2;
 
   localparam int SINK_READY = 0;
   localparam int SINK_RANDOM = 1;
@@ -341,38 +342,198 @@ module kielder_sptrsv_tb;
     return {1'b0, 8'(127 + exponent), bits[22:0]};
   endfunction
 
-  // rows without nonzeros and r(i) = 1.0, so x(i) = b(i) = i + 1 exactly
-  function automatic void craft_diagonal(input int rows, output int chunk, output int record);
+  // a tile from the records and slots queued below, with the column beats that its header asks
+  // for and pads after the last slot
+  logic [63:0] craft_records [$];
+  logic [31:0] craft_slots [$];
+
+  function automatic void craft_record(input logic [31:0] b, input logic [15:0] r, input int degree);
+    craft_records.push_back({7'b0, 9'(degree), r, b});
+  endfunction
+
+  function automatic void craft_column(input int column, input int length);
+    craft_slots.push_back({2'b10, 5'b0, 9'(column), 4'b0, 12'(length)});
+  endfunction
+
+  function automatic void craft_nonzero(input int row, input logic [15:0] value);
+    craft_slots.push_back({2'b01, 5'b0, 9'(row), value});
+  endfunction
+
+  function automatic int craft_tile(input int rows, input int nnz);
     logic [255:0] data;
     int first;
-    int row;
+    int column_beats;
     first = beat_total;
     data = '0;
     data[15:0] = 16'(rows);
+    data[31:16] = 16'(nnz);
     append_beat(data, 1'b0, 1'b1);
     for (int b = 0; b < (rows + 3) / 4; b++) begin
       data = '0;
-      for (int k = 0; k < 4; k++) begin
-        row = 4 * b + k;
-        if (row < rows)
-          data[64 * k +: 64] = {7'b0, 9'd0, 16'h3F80, integer_to_fp32(row + 1)};
-      end
+      for (int k = 0; k < 4; k++)
+        if (4 * b + k < craft_records.size())
+          data[64 * k +: 64] = craft_records[4 * b + k];
       append_beat(data, 1'b0, 1'b0);
     end
-    for (int b = 0; b < (rows + 7) / 8; b++) begin
+    column_beats = (rows + nnz + 7) / 8;
+    if ((craft_slots.size() + 7) / 8 > column_beats)
+      column_beats = (craft_slots.size() + 7) / 8;
+    for (int b = 0; b < column_beats; b++) begin
       data = '0;
-      for (int k = 0; k < 8; k++) begin
-        row = 8 * b + k;
-        if (row < rows)
-          data[32 * k +: 32] = {2'b10, 5'b0, 9'(row), 4'b0, 12'd0};
-      end
-      append_beat(data, b == (rows + 7) / 8 - 1, 1'b0);
+      for (int k = 0; k < 8; k++)
+        if (8 * b + k < craft_slots.size())
+          data[32 * k +: 32] = craft_slots[8 * b + k];
+      append_beat(data, b == column_beats - 1, 1'b0);
     end
-    chunk = close_chunk(first);
-    record = append_record(rows, 0, 0);
+    craft_records.delete();
+    craft_slots.delete();
+    return close_chunk(first);
+  endfunction
+
+  // a row whose value the specification leaves open is marked in bit 31 of its row word
+  function automatic void append_pair(input int row, input logic [31:0] x, input bit free);
+    append_word({free, 31'(row)});
+    append_word(x);
+  endfunction
+
+  // rows without nonzeros and r(i) = 1.0, so x(i) = b(i) = i + 1 exactly; a column left out of
+  // the stream rejects the tile with the given code
+  function automatic void craft_diagonal(input int rows, input int omit, input int error, output int chunk, output int record);
     for (int i = 0; i < rows; i++) begin
-      append_word(i);
-      append_word(integer_to_fp32(i + 1));
+      craft_record(integer_to_fp32(i + 1), 16'h3F80, 0);
+      if (i != omit)
+        craft_column(i, 0);
+    end
+    chunk = craft_tile(rows, 0);
+    if (omit >= 0) begin
+      record = append_record(0, error, 0);
+    end else begin
+      record = append_record(rows, 0, 0);
+      for (int i = 0; i < rows; i++)
+        append_pair(i, integer_to_fp32(i + 1), 1'b0);
+    end
+  endfunction
+
+  // beats without mat_tuser, which the loader drops in IDLE
+  function automatic int craft_junk(input int count);
+    for (int i = 0; i < count; i++)
+      append_beat({8{2'b01, 14'(i), 16'h3F80}}, i == count - 1, 1'b0);
+    chunk_first[chunk_total] = beat_total - count;
+    chunk_last[chunk_total] = beat_total - 1;
+    chunk_header[chunk_total] = -1;
+    chunk_record[chunk_total] = -1;
+    chunk_total++;
+    return chunk_total - 1;
+  endfunction
+
+  // every row sent with in-degree 0, so all rows are ready at once, while columns 0 to 3 put 508
+  // updates on bank 0 that underflow; they are dispatched one a cycle and run for hundreds of
+  // cycles after the last row is solved, in descending row order so that the last ones reach rows
+  // 12, 8 and 4
+  function automatic void craft_long_tail(output int chunk, output int record);
+    for (int i = 0; i < 512; i++)
+      craft_record(32'h3F80_0000, 16'h3F80, 0);
+    for (int j = 0; j < 512; j++) begin
+      craft_column(j, j < 4 ? 127 : 0);
+      if (j < 4)
+        for (int i = 508; i >= 4; i -= 4)
+          craft_nonzero(i, 16'h3F00);
+    end
+    chunk = craft_tile(512, 508);
+    record = append_record(512, 12, 508);
+    for (int i = 0; i < 512; i++)
+      append_pair(i, 32'h3F80_0000, i >= 4 && i % 4 == 0);
+  endfunction
+
+  // one long column on one walker while the other has a single nonzero: the first 15 nonzeros sit
+  // on bank 0 and back up the window, and the rows after them reach every bank, so dispatch takes
+  // four entries of one window in one cycle with entries still above them; L = 1.0 and b(i) = i + 1
+  // keep every result an exact integer
+  function automatic void craft_lone_walker(input bit long_first, output int chunk, output int record);
+    int long_column;
+    long_column = long_first ? 0 : 1;
+    for (int i = 0; i < 256; i++)
+      if (i < 2)
+        craft_record(32'h3F80_0000, 16'h3F80, 0);
+      else
+        craft_record(integer_to_fp32(i + 1), 16'h3F80, i == 3 ? 2 : 1);
+    for (int j = 0; j < 256; j++) begin
+      if (j == long_column) begin
+        craft_column(j, 254);
+        for (int i = 4; i <= 60; i += 4)
+          craft_nonzero(i, 16'h3F80);
+        for (int i = 2; i < 256; i++)
+          if (i > 60 || i % 4 != 0)
+            craft_nonzero(i, 16'h3F80);
+      end else if (j < 2) begin
+        craft_column(j, 1);
+        craft_nonzero(3, 16'h3F80);
+      end else begin
+        craft_column(j, 0);
+      end
+    end
+    chunk = craft_tile(256, 255);
+    record = append_record(256, 0, 255);
+    for (int i = 0; i < 256; i++)
+      append_pair(i, integer_to_fp32(i < 2 ? 1 : i == 3 ? 2 : i), 1'b0);
+  endfunction
+
+  // special operands of the numerics: NaN, infinities, overflow, flushed results and signed zeros,
+  // one row each, with the results that the rules give
+  function automatic void craft_specials(output int chunk, output int record);
+    logic [31:0] b [17] = '{32'h3F80_0000, 32'h7FC1_2345, 32'h7F80_0000, 32'h7F7F_FFFF, 32'h7F80_0000,
+                            32'h7F7F_FFFF, 32'h3F80_0000, 32'h3F80_0000, 32'h7F80_0000, 32'hFF7F_FFFF,
+                            32'hFF80_0000, 32'h3F80_0000, 32'h4000_0000, 32'h0080_0000, 32'h8000_0000,
+                            32'h8000_0000, 32'h3F80_0000};
+    logic [15:0] r [17] = '{16'h3F80, 16'h3F80, 16'h3F00, 16'h4000, 16'h0000, 16'h3F80, 16'h3F80, 16'h3F80,
+                            16'h3F80, 16'h3F80, 16'h3F80, 16'h3F80, 16'h8001, 16'h3F00, 16'h3F80, 16'h3F80,
+                            16'hBF80};
+    logic [31:0] x [17] = '{32'h3F80_0000, 32'h7FC0_0000, 32'h7F80_0000, 32'h7F80_0000, 32'h7FC0_0000,
+                            32'h7F7F_FFFF, 32'h7FC0_0000, 32'hFF80_0000, 32'h7FC0_0000, 32'hFF80_0000,
+                            32'hFF80_0000, 32'h7F80_0000, 32'h8000_0000, 32'h0000_0000, 32'h0000_0000,
+                            32'h8000_0000, 32'h8000_0000};
+    int column [17] = '{-1, -1, -1, -1, -1, -1, 1, 2, 2, 5, 0, 7, -1, -1, 12, 13, 0};
+    int length;
+    for (int i = 0; i < 17; i++)
+      craft_record(b[i], r[i], column[i] < 0 ? 0 : 1);
+    for (int j = 0; j < 17; j++) begin
+      length = 0;
+      for (int i = 0; i < 17; i++)
+        if (column[i] == j)
+          length++;
+      craft_column(j, length);
+      for (int i = 0; i < 17; i++)
+        if (column[i] == j)
+          craft_nonzero(i, 16'h3F80);
+    end
+    chunk = craft_tile(17, 9);
+    record = append_record(17, 0, 9);
+    for (int i = 0; i < 17; i++)
+      append_pair(i, x[i], 1'b0);
+  endfunction
+
+  // two rows with L(1,0) = 0.5; row 1 sent with in-degree 0 is solved at once, and its late update
+  // finds an in-degree of zero
+  function automatic void craft_pair(input bit too_low, output int chunk, output int record);
+    if (too_low) begin
+      craft_record(32'h3F80_0000, 16'h3F80, 0);
+      craft_record(32'h40A0_0000, 16'h3F80, 0);
+    end else begin
+      craft_record(32'h4000_0000, 16'h3F80, 0);
+      craft_record(32'h4040_0000, 16'h3F00, 1);
+    end
+    craft_column(0, 1);
+    craft_nonzero(1, 16'h3F00);
+    craft_column(1, 0);
+    chunk = craft_tile(2, 1);
+    if (too_low) begin
+      record = append_record(2, 12, 1);
+      append_pair(0, 32'h3F80_0000, 1'b0);
+      append_pair(1, 32'h0, 1'b1);
+    end else begin
+      record = append_record(2, 0, 1);
+      append_pair(0, 32'h4000_0000, 1'b0);
+      append_pair(1, 32'h3F80_0000, 1'b0);
     end
   endfunction
 
@@ -393,6 +554,8 @@ module kielder_sptrsv_tb;
   // matrix stream driver
   int range_first [$];
   int range_last [$];
+  bit tile_taken = 1'b0;
+  bit awaiting_final = 1'b0;
   int drive_position = 0;
   int drive_end = -1;
   int drive_gap = 0;
@@ -419,12 +582,28 @@ module kielder_sptrsv_tb;
     if (accepted) begin
       if (!core_rst_n)
         mismatch("matrix beat accepted while core_rst_n is low");
+      if (awaiting_final)
+        mismatch("matrix beat accepted before the final solution beat of the tile before it");
       last_mat_cycle = core_cycle;
       mat_accepted++;
-      if (mat_tlast)
+      if (mat_tlast) begin
         mat_tlast_cycle = core_cycle;
+        stall_edges_at_tlast = stall_edges;
+      end
       drive_position++;
     end
+
+    // mat_tready stays low from the tlast beat of a tile whose header was taken until its final
+    // solution beat; the rest of a tile cut by a core reset is dropped without one
+    if (started && sol_tvalid && sol_tready && sol_tlast)
+      awaiting_final = 1'b0;
+    if (accepted && mat_tuser)
+      tile_taken = 1'b1;
+    if (accepted && mat_tlast) begin
+      awaiting_final = tile_taken;
+      tile_taken = 1'b0;
+    end
+
     if (!mat_tvalid || accepted) begin
       while (drive_position > drive_end && range_first.size() > 0) begin
         drive_position = range_first.pop_front();
@@ -471,6 +650,7 @@ module kielder_sptrsv_tb;
   int expect_kind [$];
   string expect_label [$];
   bit expected_row [ROWS_MAX];
+  bit expected_free [ROWS_MAX];
   logic [31:0] expected_x [ROWS_MAX];
   bit seen_row [ROWS_MAX];
   bit tile_open = 1'b0;
@@ -478,6 +658,10 @@ module kielder_sptrsv_tb;
   int tile_pairs = 0;
   int tiles_done = 0;
   int last_tile_cycles = 0;
+  bit last_tile_aborted = 1'b0;
+  int stall_edges = 0;
+  int stall_edges_at_tlast = 0;
+  int last_tile_stalls = 0;
 
   function automatic void expect_tile(input int record, input int kind, input string label);
     expect_record.push_back(record);
@@ -487,6 +671,8 @@ module kielder_sptrsv_tb;
 
   function automatic void cut_tiles();
     tile_open = 1'b0;
+    tile_taken = 1'b0;
+    awaiting_final = 1'b0;
     expect_record.delete();
     expect_kind.delete();
     expect_label.delete();
@@ -512,10 +698,11 @@ module kielder_sptrsv_tb;
       seen_row[r] = 1'b0;
     end
     for (int k = 0; k < record_pairs(expect_record[0]); k++) begin
-      row = int'(words[offset + 3 + 2 * k][31:0]);
+      row = int'(words[offset + 3 + 2 * k][30:0]);
       if (expected_row[row])
         give_up($sformatf("%s: the record names row %0d twice", tile_name(), row));
       expected_row[row] = 1'b1;
+      expected_free[row] = words[offset + 3 + 2 * k][31];
       expected_x[row] = words[offset + 4 + 2 * k][31:0];
     end
     tile_open = 1'b1;
@@ -536,6 +723,8 @@ module kielder_sptrsv_tb;
     if (!tile_open)
       open_tile();
     rejected = expect_kind[0] == KIND_RECORD && record_rejected(expect_record[0]);
+    if (expect_kind[0] == KIND_ABORTED_OR_RECORD && tile_beats == 0 && sol_tdata[63] !== 1'b1)
+      rejected = 1'b1;
     tile_beats++;
     any_valid = 1'b0;
     gap = 1'b0;
@@ -557,7 +746,7 @@ module kielder_sptrsv_tb;
         mismatch($sformatf("%s: row %0d expected none, got %08h", tile_name(), row, pair[31:0]));
       else if (seen_row[row])
         mismatch($sformatf("%s: row %0d expected once, got again %08h", tile_name(), row, pair[31:0]));
-      else if (pair[31:0] !== expected_x[row])
+      else if (!expected_free[row] && pair[31:0] !== expected_x[row])
         mismatch($sformatf("%s: row %0d expected %08h got %08h", tile_name(), row, expected_x[row], pair[31:0]));
       seen_row[row] = 1'b1;
       tile_pairs++;
@@ -571,11 +760,15 @@ module kielder_sptrsv_tb;
       mismatch($sformatf("%s: rejected tile gave %0d beats, expected 1", tile_name(), tile_beats));
     if (expect_kind[0] == KIND_ABORTED_SOLVE && last_has_pairs)
       mismatch($sformatf("%s: sol_tlast beat of an aborted solve carries pairs", tile_name()));
-    if (expect_kind[0] == KIND_RECORD)
+    last_tile_aborted = expect_kind[0] == KIND_ABORTED_OR_RECORD && tile_pairs == 0;
+    if (expect_kind[0] == KIND_ABORTED_OR_RECORD && tile_pairs == 0 && tile_beats != 1)
+      mismatch($sformatf("%s: aborted tile gave %0d beats, expected 1", tile_name(), tile_beats));
+    if (expect_kind[0] == KIND_RECORD || (expect_kind[0] == KIND_ABORTED_OR_RECORD && tile_pairs != 0))
       for (int r = 0; r < ROWS_MAX; r++)
         if (expected_row[r] && !seen_row[r])
           mismatch($sformatf("%s: row %0d expected %08h got none", tile_name(), r, expected_x[r]));
     last_tile_cycles = core_cycle - mat_tlast_cycle;
+    last_tile_stalls = stall_edges - stall_edges_at_tlast;
     tiles_done++;
     tile_open = 1'b0;
     void'(expect_record.pop_front());
@@ -584,6 +777,8 @@ module kielder_sptrsv_tb;
   endfunction
 
   always @(posedge core_clk) begin : solution_monitor
+    if (started && sol_tvalid && !sol_tready)
+      stall_edges++;
     if (started && sol_tvalid && sol_tready) begin
       last_sol_cycle = core_cycle;
       sol_accepted++;
@@ -617,7 +812,8 @@ module kielder_sptrsv_tb;
   always @(posedge core_clk) begin : stream_watchdog
     core_cycle <= core_cycle + 1;
     if (started && !finishing && core_cycle - last_mat_cycle > STREAM_WATCHDOG && core_cycle - last_sol_cycle > STREAM_WATCHDOG)
-      give_up($sformatf("no stream transfer for %0d core cycles", STREAM_WATCHDOG));
+      give_up($sformatf("no stream transfer for %0d core cycles, %0d solution packets outstanding%s", STREAM_WATCHDOG,
+                        expect_record.size(), expect_record.size() > 0 ? {", first ", tile_name()} : ""));
   end
 
   initial begin : time_limit
@@ -890,23 +1086,63 @@ module kielder_sptrsv_tb;
   end
 
   // run steps
-  task automatic power_on(input bit probe_status);
+  // a transfer presented while hresetn is low, so that its address phase is sampled on the first
+  // hclk edge after release
+  function automatic logic [11:0] push_staged(input bit write, input logic [11:0] addr, input logic [31:0] value);
+    ahb_request_t request;
+    request = ahb_request(write, addr, write ? value : 32'h0);
+    request.staged = 1'b1;
+    request.check = !write;
+    request.expect_value = value;
+    request.expect_mask = ALL;
+    return ahb_push(request);
+  endfunction
+
+  task automatic check_first_access(input logic [11:0] tag, input string what);
+    ahb_wait(tag);
+    if (ahb_state[tag] != AHB_DONE || ahb_accept_edge[tag] != 0)
+      mismatch($sformatf("%s: state %0d, address phase on edge %0d after release", what, ahb_state[tag], ahb_accept_edge[tag] + 1));
+  endtask
+
+  // every port carries traffic through both resets and sees an access in the first cycle after
+  // each release: a staged AHB transfer, beats without mat_tuser that the loader must drop, and
+  // sol_tready high
+  task automatic power_on(input bit probe_status, input bit enable_first);
+    int junk;
+    logic [11:0] first;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (8) @(posedge hclk);
+    sink_mode = SINK_READY;
+    repeat (4) @(posedge core_clk);
+    started = 1'b1;
+    junk = craft_junk(3);
+    drive_chunk(junk);
+    repeat (6) @(posedge hclk);
+    if (enable_first)
+      first = push_staged(1'b1, REG_CTRL, 32'h1);
+    else
+      first = push_staged(1'b0, REG_ID, ID_VALUE);
+    @(posedge hclk);
     #(0.9);
     hresetn = 1'b1;
+    check_first_access(first, "power-on, first AHB transfer after hresetn rises");
+    if (enable_first)
+      ahb_expect(REG_CTRL, 32'h1, ALL, "CTRL written in the first cycle after power-on");
     repeat (8) @(posedge hclk);
-    started = 1'b1;
     if (probe_status) begin
       ahb_poll(REG_STATUS, STATUS_CORE_IN_RESET | STATUS_CORE_RESET_SEEN, STATUS_CORE_IN_RESET | STATUS_CORE_RESET_SEEN, "STATUS while only the core is in reset");
       ahb_expect(REG_ID, ID_VALUE, ALL, "ID while the core is in reset");
     end
+    if (mat_accepted != 0)
+      mismatch($sformatf("%0d matrix beats accepted during the power-on reset", mat_accepted));
     @(posedge core_clk);
     #(core_period * 0.4);
+    if (!mat_tvalid || !sol_tready)
+      mismatch("bench: no matrix beat or sol_tready low in the first cycle after the power-on core reset");
     core_rst_n = 1'b1;
+    if (enable_first)
+      wait_accepted(chunk_beats(junk), "beats without mat_tuser after power-on");
     repeat (8) @(posedge core_clk);
-    sink_mode = SINK_READY;
     if (probe_status)
       ahb_poll(REG_STATUS, 32'h0, STATUS_CORE_IN_RESET, "STATUS after the core reset ends");
   endtask
@@ -977,19 +1213,33 @@ module kielder_sptrsv_tb;
   endtask
 
   // registers after one tile, counted from a cleared state
+  // with no back-pressure after the tlast beat, the ports see S - A = 2 + ceil(k/2) cycles of load
+  // tail and one cycle for the final beat around the F - S + 1 counted solve cycles
+  function automatic int solve_cycles_expected(input int chunk);
+    logic [255:0] header;
+    int slots;
+    header = beats[chunk_header[chunk]][255:0];
+    slots = int'(header[15:0]) + int'(header[31:16]);
+    slots = slots % 8 == 0 ? 8 : slots % 8;
+    return last_tile_cycles - 2 - (slots + 1) / 2;
+  endfunction
+
   task automatic tile_registers(input int chunk, input int record, input string what);
     logic [31:0] cycles;
+    int error;
     check_totals(1, record_updates(record), record_error(record), what);
     ahb_read(REG_SOLVE_CYCLES, cycles);
+    error = record_error(record);
+    if (error < 1 || error > 3)
+      ahb_expect(REG_TILE, tile_register_value(chunk), ALL, {what, ": TILE"});
     if (record_rejected(record)) begin
       if (cycles != 0)
         mismatch($sformatf("%s: SOLVE_CYCLES %0d after a rejected tile, expected 0", what, cycles));
-    end else begin
-      ahb_expect(REG_TILE, tile_register_value(chunk), ALL, {what, ": TILE"});
-      if (cycles == 0 || cycles > 32'(last_tile_cycles + 2))
-        mismatch($sformatf("%s: SOLVE_CYCLES %0d against %0d cycles at the ports", what, cycles, last_tile_cycles));
-      if (sink_mode == SINK_READY && drive_gap == 0 && int'(cycles) + 40 < last_tile_cycles)
-        mismatch($sformatf("%s: SOLVE_CYCLES %0d against %0d cycles at the ports", what, cycles, last_tile_cycles));
+    end else if (last_tile_stalls == 0) begin
+      if (int'(cycles) != solve_cycles_expected(chunk))
+        mismatch($sformatf("%s: SOLVE_CYCLES %0d, expected %0d from %0d cycles at the ports", what, cycles, solve_cycles_expected(chunk), last_tile_cycles));
+    end else if (cycles == 0 || cycles > 32'(last_tile_cycles)) begin
+      mismatch($sformatf("%s: SOLVE_CYCLES %0d against %0d cycles at the ports", what, cycles, last_tile_cycles));
     end
     clear_all(what);
   endtask
@@ -1028,25 +1278,48 @@ module kielder_sptrsv_tb;
         run_tile_checked(c, chunk_record[c], "");
   endtask
 
-  // all tiles back to back, registers checked once at the end
-  task automatic run_case_stream();
+  // tiles back to back, registers checked once at the end against a cleared start
+  int stream_chunks [$];
+  string stream_labels [$];
+
+  function automatic void stream_add(input int chunk, input string label);
+    stream_chunks.push_back(chunk);
+    stream_labels.push_back(label);
+  endfunction
+
+  task automatic run_stream(input string what);
     int updates;
     int error;
+    int tiles;
     int target;
+    int chunk;
     updates = 0;
     error = 0;
-    target = tiles_done + case_records;
-    for (int c = 0; c < case_chunks; c++) begin
-      drive_chunk(c);
-      if (chunk_record[c] >= 0) begin
-        expect_tile(chunk_record[c], KIND_RECORD, "");
-        updates += record_updates(chunk_record[c]);
+    tiles = 0;
+    foreach (stream_chunks[i])
+      if (chunk_record[stream_chunks[i]] >= 0)
+        tiles++;
+    target = tiles_done + tiles;
+    foreach (stream_chunks[i]) begin
+      chunk = stream_chunks[i];
+      drive_chunk(chunk);
+      if (chunk_record[chunk] >= 0) begin
+        expect_tile(chunk_record[chunk], KIND_RECORD, stream_labels[i]);
+        updates += record_updates(chunk_record[chunk]);
         if (error == 0)
-          error = record_error(chunk_record[c]);
+          error = record_error(chunk_record[chunk]);
       end
     end
-    wait_tiles(target, $sformatf("%s, %0d tiles back to back", case_name, case_records));
-    check_totals(case_records, updates, error, {case_name, " stream"});
+    stream_chunks.delete();
+    stream_labels.delete();
+    wait_tiles(target, what);
+    check_totals(tiles, updates, error, what);
+  endtask
+
+  task automatic run_case_stream();
+    for (int c = 0; c < case_chunks; c++)
+      stream_add(c, "");
+    run_stream($sformatf("%s, %0d tiles back to back", case_name, case_records));
   endtask
 
   function automatic real mid_cycle(input real when);
@@ -1085,7 +1358,7 @@ module kielder_sptrsv_tb;
   // workload
   task automatic run_workload();
     int figure;
-    power_on(1'b0);
+    power_on(1'b0, 1'b1);
     enable_engine();
     require_good_tile(0);
     if (record_updates(0) != 2048)
@@ -1103,7 +1376,7 @@ module kielder_sptrsv_tb;
   // back-pressure on both streams
   task automatic run_backpressure();
     int beats_before;
-    power_on(1'b0);
+    power_on(1'b0, 1'b1);
     enable_engine();
     drive_gap = 30;
     sink_mode = SINK_RANDOM;
@@ -1127,10 +1400,88 @@ module kielder_sptrsv_tb;
 
   // error codes, one tile at a time
   task automatic run_malformed();
-    power_on(1'b0);
+    int low_chunk;
+    int low_record;
+    int good_chunk;
+    int good_record;
+    int tail_chunk;
+    int tail_record;
+    int small_chunk;
+    int small_record;
+    craft_pair(1'b1, low_chunk, low_record);
+    craft_pair(1'b0, good_chunk, good_record);
+    craft_long_tail(tail_chunk, tail_record);
+    craft_diagonal(16, -1, 0, small_chunk, small_record);
+    power_on(1'b0, 1'b1);
     enable_engine();
     drive_gap = 10;
     run_case_tiles(0);
+
+    // the late update of an in-degree that is too low must land before the final beat, so the
+    // good tile offered at once on the same rows solves exactly
+    drive_gap = 0;
+    stream_add(low_chunk, "in-degree too low");
+    stream_add(good_chunk, "good tile straight after an in-degree too low");
+    stream_add(low_chunk, "in-degree too low again");
+    stream_add(good_chunk, "good tile straight after it again");
+    run_stream("in-degree too low, then a good tile, twice");
+    clear_all("in-degree too low, then a good tile");
+    run_tile_checked(low_chunk, low_record, "in-degree too low, alone");
+    run_tile_checked(good_chunk, good_record, "good tile after an in-degree too low");
+
+    // UPDATES and ERROR, read as soon as the final beat has left, already hold every late update
+    run_tile_checked(tail_chunk, tail_record, "in-degree too low on 508 rows of bank 0");
+    stream_add(tail_chunk, "in-degree too low on 508 rows of bank 0");
+    stream_add(small_chunk, "16-row diagonal tile straight after 508 late updates");
+    stream_add(good_chunk, "good tile after 508 late updates");
+    run_stream("508 late updates, then good tiles");
+  endtask
+
+  task automatic run_chain();
+    int specials_chunk;
+    int specials_record;
+    craft_specials(specials_chunk, specials_record);
+    power_on(1'b0, 1'b1);
+    enable_engine();
+    run_case_tiles(0);
+    run_tile_checked(specials_chunk, specials_record, "special operands");
+  endtask
+
+  task automatic run_full();
+    int first_chunk;
+    int first_record;
+    int second_chunk;
+    int second_record;
+    craft_lone_walker(1'b1, first_chunk, first_record);
+    craft_lone_walker(1'b0, second_chunk, second_record);
+    power_on(1'b0, 1'b1);
+    enable_engine();
+    run_case_tiles(0);
+    run_tile_checked(first_chunk, first_record, "long column on walker 0 alone");
+    run_tile_checked(second_chunk, second_record, "long column on walker 1 alone");
+  endtask
+
+  // a column left out after a full tile must not pick up that tile's start and length
+  task automatic run_diagonal();
+    int gap_chunk;
+    int gap_record;
+    int tail_chunk;
+    int tail_record;
+    craft_diagonal(512, 5, 5, gap_chunk, gap_record);
+    craft_diagonal(9, 8, 10, tail_chunk, tail_record);
+    power_on(1'b0, 1'b1);
+    enable_engine();
+    if (case_chunks != 3 || record_updates(chunk_record[1]) == 0 || record_updates(chunk_record[2]) != 0)
+      give_up("the diagonal case must hold a diagonal tile, a full tile and a 512-row diagonal tile");
+    run_case_stream();
+    clear_all("diagonal stream");
+    stream_add(1, "full tile before a column is left out");
+    stream_add(gap_chunk, "diagonal tile with column 5 left out");
+    stream_add(2, "diagonal tile after a column was left out");
+    stream_add(1, "full tile again");
+    stream_add(tail_chunk, "diagonal tile with its last column left out");
+    stream_add(0, "diagonal tile after the last column was left out");
+    run_stream("tiles with a column left out");
   endtask
 
   // register map and events
@@ -1147,13 +1498,17 @@ module kielder_sptrsv_tb;
     logic [31:0] first_count;
     logic [31:0] second_count;
     logic [11:0] tag;
+    int target;
+    int small_chunk;
+    int small_record;
     logic [11:0] unmapped [8] = '{12'h024, 12'h028, 12'h040, 12'h0FC, 12'h100, 12'h404, 12'h800, 12'hFFC};
-    craft_diagonal(512, diagonal_chunk, diagonal_record);
+    craft_diagonal(512, -1, 0, diagonal_chunk, diagonal_record);
+    craft_diagonal(4, -1, 0, small_chunk, small_record);
     aborted_record = append_record(0, 13, 0);
     craft_bad_header(0, 0, 1, zero_chunk, zero_record);
     craft_bad_header(600, 0, 2, wide_chunk, wide_record);
     craft_bad_header(8, 2049, 3, dense_chunk, dense_record);
-    power_on(1'b1);
+    power_on(1'b1, 1'b0);
 
     // reset values
     ahb_expect(REG_ID, ID_VALUE, ALL, "ID");
@@ -1278,13 +1633,22 @@ module kielder_sptrsv_tb;
     // abort while solving, with the solution stream stalled
     sink_mode = SINK_LOW;
     expect_tile(diagonal_record, KIND_ABORTED_SOLVE, "aborted while solving");
+    target = mat_accepted + chunk_beats(diagonal_chunk);
     drive_chunk(diagonal_chunk);
-    ahb_poll(REG_STATUS, STATUS_BUSY | STATUS_SOLVING, STATUS_BUSY | STATUS_SOLVING, "STATUS while solving");
+
+    // the loader paces the load itself, so the checks start from the tlast beat; 40 hclk cycles
+    // later the stall and the snapshots have settled
+    wait_accepted(target, "loading before an abort while solving");
+    repeat (40) @(posedge hclk);
+    if (!sol_tvalid || sol_tready)
+      mismatch("solution stream not stalled while the abort waits");
+    repeat (4)
+      ahb_expect(REG_STATUS, STATUS_BUSY | STATUS_SOLVING, STATUS_BUSY | STATUS_SOLVING, "STATUS while the solve is stalled");
     ahb_read(REG_SOLVE_CYCLES, first_count);
     repeat (40) @(posedge hclk);
     ahb_read(REG_SOLVE_CYCLES, second_count);
-    if (first_count == 0 || second_count <= first_count)
-      mismatch($sformatf("SOLVE_CYCLES read %0d then %0d during a stalled solve", first_count, second_count));
+    if (first_count == 0 || second_count != first_count)
+      mismatch($sformatf("SOLVE_CYCLES read %0d then %0d during a stalled solve, expected one nonzero count", first_count, second_count));
     ahb_write(REG_EVENT, EVENT_ABORT);
     wait_events("abort while solving");
     sink_mode = SINK_READY;
@@ -1319,14 +1683,17 @@ module kielder_sptrsv_tb;
     // first error wins until CLEAR_ERROR, counters clear on their own event
     run_tile(zero_chunk, zero_record, "zero rows");
     check_totals(1, 0, 1, "zero rows");
+    ahb_expect(REG_TILE, tile_register_value(diagonal_chunk), ALL, "TILE after a header with zero rows");
     run_tile(wide_chunk, wide_record, "513 rows or more");
     check_totals(2, 0, 1, "second error after zero rows");
+    ahb_expect(REG_TILE, tile_register_value(diagonal_chunk), ALL, "TILE after a header with 600 rows");
     ahb_write(REG_EVENT, EVENT_CLEAR_ERROR);
     wait_events("CLEAR_ERROR");
     ahb_poll(REG_ERROR, 0, ALL, "ERROR after CLEAR_ERROR");
     ahb_expect(REG_TILES, 2, ALL, "TILES after CLEAR_ERROR");
     run_tile(dense_chunk, dense_record, "2049 nonzeros");
     check_totals(3, 0, 3, "nonzero limit");
+    ahb_expect(REG_TILE, tile_register_value(diagonal_chunk), ALL, "TILE after a header with 2049 nonzeros");
     ahb_write(REG_EVENT, EVENT_CLEAR_COUNTERS);
     wait_events("CLEAR_COUNTERS");
     ahb_poll(REG_TILES, 0, ALL, "TILES after CLEAR_COUNTERS");
@@ -1335,7 +1702,64 @@ module kielder_sptrsv_tb;
     wait_events("CLEAR_ERROR");
     ahb_poll(REG_ERROR, 0, ALL, "ERROR after CLEAR_ERROR");
 
+    // an ABORT swept across the end of a load and the whole solve of a small tile
+    for (int step = 0; step < 50; step++)
+      abort_near_tlast(small_chunk, small_record, step);
+    $display("ABORT near the tlast beat: %0d tiles aborted, %0d complete", abort_outcomes[1], abort_outcomes[0]);
+    if (abort_outcomes[0] < 5 || abort_outcomes[1] < 5)
+      mismatch("the ABORT sweep did not reach both sides of the solve's end");
+
     run_case_tiles(1);
+  endtask
+
+  int abort_outcomes [2] = '{0, 0};
+
+  // an ABORT that reaches the engine around the tlast beat of a four-row tile: in the load, in the
+  // loader's tail, in the solve, in its final cycle or after it. The tile ends either aborted (one
+  // final beat without pairs, ERROR 13) or complete (its pairs, ERROR 0), and the tile offered
+  // straight after it solves
+  task automatic abort_near_tlast(input int chunk, input int record, input int step);
+    real offset;
+    real landing;
+    int hold_at;
+    int target;
+    bit aborted;
+    string what;
+    logic [11:0] tag;
+    offset = -30.0 + 0.9 * step;
+    what = $sformatf("ABORT landing %0.2f ns after the tlast beat is offered", -offset);
+    target = tiles_done + 1;
+    hold_at = mat_accepted + chunk_beats(chunk) - 1;
+    drive_hold_at = hold_at;
+    expect_tile(record, KIND_ABORTED_OR_RECORD, what);
+    drive_chunk(chunk);
+    wait_accepted(hold_at, what);
+    repeat (6) @(posedge core_clk);
+    @(posedge hclk);
+    landing = $realtime + 19.0 * hclk_period;
+    fork
+      begin
+        #(landing + offset - $realtime);
+        drive_hold_at = NO_LIMIT;
+      end
+      begin
+        repeat (16) @(posedge hclk);
+        #(1.0);
+        tag = push_write(REG_EVENT, EVENT_ABORT);
+      end
+    join
+    ahb_wait(tag);
+    if (ahb_state[tag] != AHB_DONE || ahb_done_time[tag] - landing > 0.001 || landing - ahb_done_time[tag] > 0.001)
+      mismatch($sformatf("%s: bench write of ABORT landed at %0.3f ns, planned %0.3f ns", what, ahb_done_time[tag], landing));
+    wait_tiles(target, what);
+    aborted = last_tile_aborted;
+    wait_events(what);
+
+    // a drain left running by the abort would swallow this tile
+    run_tile(chunk, record, {what, ", next tile"});
+    check_totals(2, 0, aborted ? 13 : 0, what);
+    clear_all(what);
+    abort_outcomes[aborted]++;
   endtask
 
   // core reset alone
@@ -1420,6 +1844,7 @@ module kielder_sptrsv_tb;
     landing = $realtime + 3.0 * hclk_period;
     #(1.0);
     tag = push_write(REG_EVENT, EVENT_ABORT);
+    background_on = 1'b1;
     assert_time = mid_cycle(landing + offset);
     #(assert_time - $realtime);
     core_rst_n = 1'b0;
@@ -1430,8 +1855,13 @@ module kielder_sptrsv_tb;
     target = tiles_done + 1;
     repeat (hold) @(posedge core_clk);
     #(core_period * 0.55);
+    if (!mat_tvalid || !sol_tready || !(addr_valid || data_valid))
+      mismatch({what, ": bench left a port idle in the first cycle after the core reset"});
     core_rst_n = 1'b1;
     ahb_wait(tag);
+    repeat (4) @(posedge hclk);
+    background_on = 1'b0;
+    ahb_drain();
     if (ahb_state[tag] != AHB_DONE || ahb_done_time[tag] - landing > 0.001 || landing - ahb_done_time[tag] > 0.001)
       mismatch($sformatf("%s: bench write of ABORT landed at %0.3f ns, planned %0.3f ns", what, ahb_done_time[tag], landing));
     wait_tiles(target, what);
@@ -1440,7 +1870,7 @@ module kielder_sptrsv_tb;
   endtask
 
   task automatic run_core_reset();
-    power_on(1'b0);
+    power_on(1'b0, 1'b1);
     enable_engine();
     run_case_tiles(0);
     core_reset_mid_load();
@@ -1502,6 +1932,7 @@ module kielder_sptrsv_tb;
   task automatic fabric_reset_mid_solve(input int tiles_before);
     int ended;
     logic [11:0] pending;
+    logic [11:0] first;
     sink_mode = SINK_RANDOM;
     expect_tile(0, KIND_RECORD, "solving across a fabric reset");
     ended = tiles_done;
@@ -1510,6 +1941,8 @@ module kielder_sptrsv_tb;
       @(negedge core_clk);
     if (tiles_done != ended)
       mismatch("reset_tile ended before a fabric reset could be applied while solving");
+    expect_tile(0, KIND_RECORD, "held after a fabric reset until ENABLE");
+    drive_chunk(0);
 
     // a read in its wait state when hresetn falls is abandoned
     pending = push_read(REG_STATUS, '0, '0);
@@ -1517,17 +1950,18 @@ module kielder_sptrsv_tb;
       @(negedge hclk);
     #(0.2);
     hresetn = 1'b0;
-    repeat (5) @(posedge hclk);
+    @(posedge hclk);
+    first = push_staged(1'b0, REG_CTRL, 32'h0);
+    repeat (4) @(posedge hclk);
     #(1.1);
     hresetn = 1'b1;
     if (ahb_state[pending] != AHB_ABANDONED)
       mismatch("bench: the STATUS read was not in its data phase when hresetn fell");
+    check_first_access(first, "CTRL read in the first cycle after a fabric reset while solving");
     wait_tiles(tiles_done + 1, "tile solving across a fabric reset");
 
     // the next tile waits for ENABLE
     sink_mode = SINK_READY;
-    expect_tile(0, KIND_RECORD, "held after a fabric reset until ENABLE");
-    drive_chunk(0);
     expect_blocked(400, "after a fabric reset");
     ahb_expect(REG_CTRL, 32'h0, ALL, "CTRL after a fabric reset");
     ahb_expect(REG_STATUS, 32'h0, STATUS_CORE_RESET_SEEN | STATUS_CORE_IN_RESET, "STATUS after a fabric reset");
@@ -1538,9 +1972,12 @@ module kielder_sptrsv_tb;
 
   task automatic fabric_reset_then_event();
     logic [11:0] tag;
+    run_tile(0, 0, "before a fabric reset at idle");
+    check_totals(1, record_updates(0), 0, "before a fabric reset at idle");
     @(posedge hclk);
     #(0.9);
     hresetn = 1'b0;
+    drive_chunk(craft_junk(2));
     repeat (3) @(posedge hclk);
 
     // another slave is addressed on the first edge, so ahb_hready comes from it when the write is sampled
@@ -1571,6 +2008,7 @@ module kielder_sptrsv_tb;
     real landing;
     string what;
     logic [11:0] tag;
+    logic [11:0] first;
     offset = offsets[step];
     what = $sformatf("fabric reset %0.2f ns from the ABORT write", offset);
     @(posedge hclk);
@@ -1579,20 +2017,23 @@ module kielder_sptrsv_tb;
     tag = push_write(REG_EVENT, EVENT_ABORT);
     #(landing + offset - $realtime);
     hresetn = 1'b0;
-    repeat (3) @(posedge hclk);
+    drive_chunk(craft_junk(2));
+    @(posedge hclk);
+    first = push_staged(1'b1, REG_CTRL, 32'h1);
+    repeat (2) @(posedge hclk);
     #(0.7);
     hresetn = 1'b1;
+    check_first_access(first, {what, ": CTRL write in the first cycle after release"});
     ahb_wait(tag);
     wait_events(what);
-    ahb_expect(REG_CTRL, 32'h0, ALL, {what, ": CTRL"});
-    enable_engine();
+    ahb_expect(REG_CTRL, 32'h1, ALL, {what, ": CTRL"});
     run_tile(0, 0, what);
     check_totals(1, record_updates(0), 0, what);
     clear_all(what);
   endtask
 
   task automatic run_fabric_reset();
-    power_on(1'b0);
+    power_on(1'b0, 1'b1);
     enable_engine();
     require_good_tile(0);
     run_case_tiles(0);
@@ -1631,13 +2072,11 @@ module kielder_sptrsv_tb;
     case (test_name)
       "workload": run_workload();
       "backpressure": run_backpressure();
-      "diagonal": begin
-        power_on(1'b0);
-        enable_engine();
-        run_case_stream();
-      end
-      "chain", "full", "star", "single_columns", "bank_conflict": begin
-        power_on(1'b0);
+      "diagonal": run_diagonal();
+      "full": run_full();
+      "chain": run_chain();
+      "star", "single_columns", "bank_conflict": begin
+        power_on(1'b0, 1'b1);
         enable_engine();
         run_case_tiles(0);
       end
