@@ -90,7 +90,7 @@ yet in place is marked pending.
      - The reset synchronizers assert at once and clear ``mat_tready`` and ``sol_tvalid``
        asynchronously, and those flops stay off the chains. The AHB part of this fix was replaced by
        R2-3.
-     - Bench runs core_reset and fabric_reset, four-state reset simulation pending
+     - Bench runs core_reset and fabric_reset, four-state reset check (``make reset-x``)
    * - DR-9
      - A 256x128 memory (84 um) stacked with a column table (42 um) in the west needs 126 um, which
        leaves 6 um in a 132 um core and does not fit the 124 um core of 5,800 um2 of cells.
@@ -183,7 +183,8 @@ yet in place is marked pending.
      - ``ahb_hreadyout`` is set and the capture flops are cleared asynchronously by ``hresetn``
        itself. On the two edges after release, while the synchronized reset still holds the
        registers, a transfer is still captured and served afterwards.
-     - pending
+     - Four-state reset check (``make reset-x``), with HREADY taken from HREADYOUT and every
+       reset asserted before either clock has cleared the flops
    * - R3-4
      - A core reset clears the snapshot acknowledge and register while the ``hclk`` side may be
        copying them, so a torn snapshot is read or the handshake stops.
