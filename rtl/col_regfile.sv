@@ -7,14 +7,17 @@ module col_regfile #(
   input  logic [1:0][3:0]        walk_raddr,
   output logic [1:0][11:0]       walk_ptr,
   output logic [1:0][11:0]       walk_end,
+  output logic [1:0]             walk_last,
   input  logic [1:0]             sol_we,
   input  logic [1:0][3:0]        sol_waddr,
   input  logic [1:0][31:0]       sol_x,
   input  logic [1:0][11:0]       sol_ptr,
   input  logic [1:0][11:0]       sol_end,
+  input  logic [1:0]             sol_last,
   input  logic [1:0]             walk_we,
   input  logic [1:0][3:0]        walk_waddr,
   input  logic [1:0][11:0]       walk_wptr,
+  input  logic [1:0]             walk_wlast,
   output logic [15:0]            done
 );
 
@@ -25,6 +28,7 @@ module col_regfile #(
   logic [15:0][31:0] x_q;
   logic [15:0][11:0] ptr_q;
   logic [15:0][11:0] end_q;
+  logic [15:0]       last_q;
 
   // write decode
   logic [1:0][15:0] sol_hit;
@@ -50,6 +54,9 @@ module col_regfile #(
       ptr_q[s] <= (sol_hit[0][s] ? sol_ptr[0] : 12'd0) | (sol_hit[1][s] ? sol_ptr[1] : 12'd0)
                 | (walk_hit[0][s] ? walk_wptr[0] : 12'd0) | (walk_hit[1][s] ? walk_wptr[1] : 12'd0)
                 | (ptr_hold[s] ? ptr_q[s] : 12'd0);
+      last_q[s] <= (sol_hit[0][s] & sol_last[0]) | (sol_hit[1][s] & sol_last[1])
+                 | (walk_hit[0][s] & walk_wlast[0]) | (walk_hit[1][s] & walk_wlast[1])
+                 | (ptr_hold[s] & last_q[s]);
     end
   end
 
@@ -75,15 +82,18 @@ module col_regfile #(
   for (genvar k = 0; k < 2; k++) begin : g_walk
     logic [11:0] stored_ptr;
     logic [11:0] stored_end;
+    logic        stored_last;
     logic [1:0]  sol_bypass;
     logic [1:0]  ptr_bypass;
 
     always_comb begin
       stored_ptr = 12'd0;
       stored_end = 12'd0;
+      stored_last = 1'b0;
       for (int s = 0; s < 16; s++) begin
         stored_ptr = stored_ptr | (walk_raddr[k] == 4'(s) ? ptr_q[s] : 12'd0);
         stored_end = stored_end | (walk_raddr[k] == 4'(s) ? end_q[s] : 12'd0);
+        stored_last = stored_last | (walk_raddr[k] == 4'(s) && last_q[s]);
       end
     end
 
@@ -96,6 +106,9 @@ module col_regfile #(
                        | (sol_bypass == 2'd0 && ptr_bypass == 2'd0 ? stored_ptr : 12'd0);
     assign walk_end[k] = (sol_bypass[0] ? sol_end[0] : 12'd0) | (sol_bypass[1] ? sol_end[1] : 12'd0)
                        | (sol_bypass == 2'd0 ? stored_end : 12'd0);
+    assign walk_last[k] = (sol_bypass[0] & sol_last[0]) | (sol_bypass[1] & sol_last[1])
+                        | (ptr_bypass[0] & walk_wlast[0]) | (ptr_bypass[1] & walk_wlast[1])
+                        | (sol_bypass == 2'd0 && ptr_bypass == 2'd0 && stored_last);
   end
 
   // finished walks

@@ -6,7 +6,7 @@ module dispatch #(
 
   input  logic [1:0][15:0]          window_valid,
   input  logic [1:0][15:0][37:0]    window_entry,
-  output logic [1:0][15:0]          window_take,
+  output logic [1:0][15:0]          window_gone,
   output logic [1:0][4:0]           window_taken,
 
   input  logic [3:0]                bank_blocked,
@@ -160,18 +160,36 @@ module dispatch #(
     end
   end
 
-  // window removal: the walkers close the holes in the next cycle
+  // Window removal. The walkers close last cycle's holes while this cycle's selection settles, so
+  // each taken entry is reported at the position that it moves to. The move of each entry repeats
+  // the walker's own from the valid bits, which keeps the late selection inside this module.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      logic [3:0] won;
-      logic [2:0] count;
+      logic [3:0]       won;
+      logic [2:0]       count;
+      logic [2:0]       holes;
+      logic [15:0]      take;
+      logic [15:0][4:0] move;
       for (int b = 0; b < 4; b++) begin
         won[b] = selected[b] && (second[b] == (w == 1));
       end
+      holes = '0;
       for (int e = 0; e < 16; e++) begin
-        window_take[w][e] = 1'b0;
+        take[e] = 1'b0;
         for (int b = 0; b < 4; b++) begin
-          window_take[w][e] = window_take[w][e] | (first[w][b][e] & won[b]);
+          take[e] = take[e] | (first[w][b][e] & won[b]);
+        end
+        for (int m = 0; m <= 4; m++) begin
+          move[e][m] = window_valid[w][e] && holes == 3'(m);
+        end
+        holes = holes + 3'(!window_valid[w][e] && holes != 3'd7);
+      end
+      for (int i = 0; i < 16; i++) begin
+        window_gone[w][i] = 1'b0;
+        for (int m = 0; m <= 4; m++) begin
+          if (i + m < 16) begin
+            window_gone[w][i] = window_gone[w][i] | (move[i+m][m] & take[i+m]);
+          end
         end
       end
       count = 3'(won[0]) + 3'(won[1]) + 3'(won[2]) + 3'(won[3]);

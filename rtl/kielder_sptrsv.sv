@@ -259,14 +259,17 @@ module kielder_sptrsv #(
   logic [1:0][3:0]        walk_slot;
   logic [1:0][11:0]       walk_ptr;
   logic [1:0][11:0]       walk_end;
+  logic [1:0]             walk_last;
   logic [1:0]             entry_write;
   logic [1:0][3:0]        entry_slot;
   logic [1:0][31:0]       entry_x;
   logic [1:0][11:0]       entry_ptr;
   logic [1:0][11:0]       entry_end;
+  logic [1:0]             entry_last;
   logic [1:0]             ptr_write;
   logic [1:0][3:0]        ptr_write_slot;
   logic [1:0][11:0]       ptr_write_value;
+  logic [1:0]             ptr_write_last;
   logic [15:0]            slot_done;
 
   col_regfile #(
@@ -278,14 +281,17 @@ module kielder_sptrsv #(
     .walk_raddr (walk_slot),
     .walk_ptr   (walk_ptr),
     .walk_end   (walk_end),
+    .walk_last  (walk_last),
     .sol_we     (entry_write),
     .sol_waddr  (entry_slot),
     .sol_x      (entry_x),
     .sol_ptr    (entry_ptr),
     .sol_end    (entry_end),
+    .sol_last   (entry_last),
     .walk_we    (ptr_write),
     .walk_waddr (ptr_write_slot),
     .walk_wptr  (ptr_write_value),
+    .walk_wlast (ptr_write_last),
     .done       (slot_done)
   );
 
@@ -302,10 +308,13 @@ module kielder_sptrsv #(
   logic [1:0][15:0][37:0] window_entry;
   logic [3:0][1:0]        hold_valid;
   logic [3:0][1:0][6:0]   hold_address;
-  logic [1:0][15:0]       window_take;
+  logic [1:0][15:0]       window_gone;
   logic [1:0][4:0]        window_taken;
-  logic [1:0][15:0]       walker_reference;
-  logic [1:0][15:0]       walker_walked;
+  logic [1:0]             column_valid;
+  logic [1:0][3:0]        column_slot;
+  logic [1:0]             word_valid;
+  logic [1:0][3:0]        word_slot;
+  logic [1:0][15:0][3:0]  window_slot;
   logic [1:0]             walker_busy;
 
   assign memory_grant[0] = memory_request[0];
@@ -321,9 +330,11 @@ module kielder_sptrsv #(
       .entry_slot      (walk_slot[w]),
       .entry_ptr       (walk_ptr[w]),
       .entry_end       (walk_end[w]),
+      .entry_last      (walk_last[w]),
       .ptr_write       (ptr_write[w]),
       .ptr_write_slot  (ptr_write_slot[w]),
       .ptr_write_value (ptr_write_value[w]),
+      .ptr_write_last  (ptr_write_last[w]),
       .memory_request  (memory_request[w]),
       .memory_select   (memory_select[w]),
       .memory_address  (memory_address[w]),
@@ -331,13 +342,15 @@ module kielder_sptrsv #(
       .memory_data     (nonzero_data),
       .window_valid    (window_valid[w]),
       .window_entry    (window_entry[w]),
-      .window_take     (window_take[w]),
+      .window_gone     (window_gone[w]),
       .window_taken    (window_taken[w]),
       .stamp           (stamp),
       .hold_valid      (hold_valid),
       .hold_address    (hold_address),
-      .slot_reference  (walker_reference[w]),
-      .slot_walked     (walker_walked[w]),
+      .current_valid   (column_valid[w]),
+      .current_slot    (column_slot[w]),
+      .flight_valid    (word_valid[w]),
+      .flight_slot     (word_slot[w]),
       .busy            (walker_busy[w])
     );
   end
@@ -410,7 +423,7 @@ module kielder_sptrsv #(
     .rst             (solve_reset),
     .window_valid    (window_valid),
     .window_entry    (window_entry),
-    .window_take     (window_take),
+    .window_gone     (window_gone),
     .window_taken    (window_taken),
     .bank_blocked    (bank_blocked),
     .issue_valid     (issue_valid),
@@ -471,13 +484,11 @@ module kielder_sptrsv #(
   logic [1:0][3:0]  allocate_slot;
   logic [1:0]       push;
   logic [1:0][3:0]  push_slot;
-  logic [15:0]      slot_reference;
 
   always_comb begin
-    slot_reference = walker_reference[0] | walker_reference[1];
-    for (int k = 0; k < LANES; k++) begin
-      if (lane_reading[k]) begin
-        slot_reference[lane_slot[k]] = 1'b1;
+    for (int w = 0; w < 2; w++) begin
+      for (int e = 0; e < 16; e++) begin
+        window_slot[w][e] = window_entry[w][e][28:25];
       end
     end
   end
@@ -511,8 +522,14 @@ module kielder_sptrsv #(
     .written             (entry_write),
     .written_slot        (entry_slot),
     .slot_done           (slot_done),
-    .slot_reference      (slot_reference),
-    .slot_walked         (walker_walked[0] | walker_walked[1]),
+    .window_valid        (window_valid),
+    .window_slot         (window_slot),
+    .word_valid          (word_valid),
+    .word_slot           (word_slot),
+    .column_valid        (column_valid),
+    .column_slot         (column_slot),
+    .lane_reading        (lane_reading),
+    .lane_slot           (lane_slot),
     .pop_request         (pop_request),
     .pop_grant           (pop_grant),
     .pop_slot            (pop_slot),
@@ -565,6 +582,7 @@ module kielder_sptrsv #(
       .entry_x        (entry_x[s]),
       .entry_ptr      (entry_ptr[s]),
       .entry_end      (entry_end[s]),
+      .entry_last     (entry_last[s]),
       .pair_valid     (pair_valid[s]),
       .pair_row       (pair_row[s]),
       .pair_x         (pair_x[s])

@@ -31,8 +31,14 @@ module ready_queue #(
   input  logic [1:0]             written,
   input  logic [1:0][3:0]        written_slot,
   input  logic [15:0]            slot_done,
-  input  logic [15:0]            slot_reference,
-  input  logic [15:0]            slot_walked,
+  input  logic [1:0][15:0]       window_valid,
+  input  logic [1:0][15:0][3:0]  window_slot,
+  input  logic [1:0]             word_valid,
+  input  logic [1:0][3:0]        word_slot,
+  input  logic [1:0]             column_valid,
+  input  logic [1:0][3:0]        column_slot,
+  input  logic [LANES-1:0]       lane_reading,
+  input  logic [LANES-1:0][3:0]  lane_slot,
 
   input  logic [1:0]             pop_request,
   output logic [1:0]             pop_grant,
@@ -150,6 +156,39 @@ module ready_queue #(
       read_pointer <= read_pointer + 7'(queue_read);
       queue_count <= queue_count + 8'(queue_write) - 8'(queue_read);
       read_flight <= queue_read;
+    end
+  end
+
+  // Slots in use are decoded here from the walker and lane registers, so that synthesis sees the
+  // whole path from those registers to the admission decision. A slot is referenced by a window
+  // entry, a word in flight or a lane in d1, and walked by an entry, a word or a current column.
+  logic [15:0] slot_held;
+  logic [15:0] slot_reference;
+  logic [15:0] slot_walked;
+
+  always_comb begin
+    slot_held = '0;
+    for (int w = 0; w < 2; w++) begin
+      for (int e = 0; e < 16; e++) begin
+        if (window_valid[w][e]) begin
+          slot_held[window_slot[w][e]] = 1'b1;
+        end
+      end
+      if (word_valid[w]) begin
+        slot_held[word_slot[w]] = 1'b1;
+      end
+    end
+    slot_reference = slot_held;
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_reading[k]) begin
+        slot_reference[lane_slot[k]] = 1'b1;
+      end
+    end
+    slot_walked = slot_held;
+    for (int w = 0; w < 2; w++) begin
+      if (column_valid[w]) begin
+        slot_walked[column_slot[w]] = 1'b1;
+      end
     end
   end
 

@@ -27,6 +27,7 @@ module solve_lane (
   output logic [31:0]      entry_x,
   output logic [11:0]      entry_ptr,
   output logic [11:0]      entry_end,
+  output logic             entry_last,
 
   output logic             pair_valid,
   output logic [8:0]       pair_row,
@@ -48,6 +49,7 @@ module solve_lane (
   logic [6:4][8:0]  late_row;
   logic [6:4][11:0] late_start;
   logic [6:4][11:0] late_end;
+  logic [6:4]       late_last;
   logic [6:4]       late_columns;
   logic [6:4][3:0]  late_slot;
 
@@ -112,6 +114,7 @@ module solve_lane (
     late_row <= {late_row[5:4], s3_row};
     late_start <= {late_start[5:4], s3_start};
     late_end <= {late_end[5:4], s3_start + s3_length};
+    late_last <= {late_last[5:4], s3_length <= 12'd4 - 12'(s3_start[1:0])};
     late_columns <= {late_columns[5:4], s3_columns};
     late_slot <= {late_slot[5:4], allocate_slot};
   end
@@ -126,6 +129,7 @@ module solve_lane (
   assign entry_x = s6_x;
   assign entry_ptr = late_start[6];
   assign entry_end = late_end[6];
+  assign entry_last = late_last[6];
 
   assign pair_valid = late_valid[6];
   assign pair_row = late_row[6];

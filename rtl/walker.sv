@@ -9,10 +9,12 @@ module walker (
   output logic [3:0]        entry_slot,
   input  logic [11:0]       entry_ptr,
   input  logic [11:0]       entry_end,
+  input  logic              entry_last,
 
   output logic              ptr_write,
   output logic [3:0]        ptr_write_slot,
   output logic [11:0]       ptr_write_value,
+  output logic              ptr_write_last,
 
   output logic              memory_request,
   output logic              memory_select,
@@ -25,24 +27,22 @@ module walker (
   input  logic [3:0][1:0][6:0] hold_address,
   output logic [15:0]       window_valid,
   output logic [15:0][37:0] window_entry,
-  input  logic [15:0]       window_take,
+  input  logic [15:0]       window_gone,
   input  logic [4:0]        window_taken,
 
-  output logic [15:0]       slot_reference,
-  output logic [15:0]       slot_walked,
+  output logic              current_valid,
+  output logic [3:0]        current_slot,
+  output logic              flight_valid,
+  output logic [3:0]        flight_slot,
   output logic              busy
 );
 
-  logic        current_valid;
-  logic [3:0]  current_slot;
   logic [11:0] current_ptr;
   logic [11:0] current_end;
 
   logic        next_valid;
   logic [3:0]  next_slot;
 
-  logic        flight_valid;
-  logic [3:0]  flight_slot;
   logic [2:0]  flight_count;
   logic [1:0]  flight_first;
   logic        flight_select;
@@ -100,18 +100,17 @@ module walker (
   end
 
   // next word of a new column and of the current one, both ready before the late select
-  logic        entry_last;
+  // the register file keeps whether a column's next word is its last, so the read needs no compare
   logic [2:0]  entry_count;
   logic [11:0] following_end;
   logic        following_last;
   logic [2:0]  following_count;
 
-  // end <= word end, split so the two word compares run side by side on the late read data
-  assign entry_last = entry_end[11:2] <= entry_ptr[11:2] || (entry_end[11:2] == entry_ptr[11:2] + 10'd1 && entry_end[1:0] == 2'd0);
-  assign entry_count = entry_last ? 3'(entry_end - entry_ptr) : 3'd4 - 3'(entry_ptr[1:0]);
+  assign entry_count = entry_last ? 3'(entry_end[2:0] - entry_ptr[2:0]) : 3'd4 - 3'(entry_ptr[1:0]);
   assign following_end = {word_end[11:2] + 10'd1, 2'b00};
   assign following_last = current_end <= following_end;
   assign following_count = following_last ? 3'(current_end - word_end) : 3'd4;
+  assign ptr_write_last = current_last || following_last;
 
   always_ff @(posedge clk) begin
     if (consume) begin
@@ -187,19 +186,17 @@ module walker (
   end
 
   // compaction, then the arriving word below the kept entries
+  // dispatch reports the slots it took at their compacted positions
   logic [15:0][36:0] compact_entry;
-  logic [15:0]       compact_taken;
   logic [15:0]       extended_valid;
   logic [15:0][37:0] extended_entry;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       compact_entry[i] = '0;
-      compact_taken[i] = 1'b0;
       for (int s = 0; s <= 4; s++) begin
         if (i + s < 16) begin
           compact_entry[i] = compact_entry[i] | (move[i+s][s] ? window_entry[i+s][36:0] : 37'd0);
-          compact_taken[i] = compact_taken[i] | (move[i+s][s] & window_take[i+s]);
         end
       end
     end
@@ -210,7 +207,7 @@ module walker (
       logic [4:0] offset;
       offset = 5'(i) - window_count;
       if (5'(i) < window_count) begin
-        extended_valid[i] = !compact_taken[i];
+        extended_valid[i] = !window_gone[i];
         extended_entry[i][36:0] = compact_entry[i];
       end else begin
         extended_valid[i] = offset < 5'(flight_count);
@@ -258,29 +255,10 @@ module walker (
     window_entry <= extended_entry;
   end
 
-  // register file slots still in use by this walker
-  always_comb begin
-    slot_reference = '0;
-    for (int i = 0; i < 16; i++) begin
-      if (window_valid[i]) begin
-        slot_reference[window_entry[i][28:25]] = 1'b1;
-      end
-    end
-    if (flight_valid) begin
-      slot_reference[flight_slot] = 1'b1;
-    end
-  end
-
-  always_comb begin
-    slot_walked = slot_reference;
-    if (current_valid) begin
-      slot_walked[current_slot] = 1'b1;
-    end
-  end
-
   assign busy = current_valid || next_valid || flight_valid || window_count != '0;
 
-  // occupancy tracks the window and the word in flight, and no kept entry is more than four holes up
+  // occupancy tracks the window and the word in flight, no kept entry is more than four holes up,
+  // and the stored last-word flag agrees with the pointers read
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (occupancy == window_count + 5'(flight_count));
@@ -288,6 +266,7 @@ module walker (
       for (int j = 0; j < 16; j++) begin
         assert (!window_valid[j] || move[j] != '0);
       end
+      assert (!consume || entry_last == (entry_end <= {entry_ptr[11:2] + 10'd1, 2'b00}));
     end
   end
 
