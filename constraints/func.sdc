@@ -61,10 +61,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out*}]
 set_max_delay 500 -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n has no hold relation to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
-# hresetn is asynchronous and reaches only its synchronizer, which must see it within 500 ps
-set_max_delay 500 -ignore_clock_latency -from [get_ports hresetn]
-# hresetn has no hold relation to hclk
-set_false_path -hold -from [get_ports hresetn]
+# hresetn asserts at any time but is released after a rising edge of hclk, as AHB-Lite requires, so
+# its release is timed with the AHB-Lite budget at its synchronizer and at the ready and capture flops
+set_input_delay {*}$fabric_outside -max 1100 [get_ports hresetn]
+set_input_delay {*}$fabric_outside -min 0 [get_ports hresetn]
 
 # clock-domain crossings
 # core to fabric signals pass synchronizers or handshakes and must settle within one core_clk period

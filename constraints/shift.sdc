@@ -61,11 +61,5 @@ set_output_delay {*}$core_outside -max 3000 [get_ports {scan_out*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out*}]
 
 # clock-domain crossings
-# core to fabric signals pass synchronizers or handshakes and must settle within 1250 ps
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-# core to fabric signals have no hold relation
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
-# fabric to core signals pass synchronizers or handshakes and must settle within 1250 ps
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-# fabric to core signals have no hold relation
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# the tester drives both clocks in phase and scan_en holds every functional crossing at its scan mux,
+# so the only paths between the clocks are chain links through lock-up latches, timed as they are

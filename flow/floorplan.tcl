@@ -218,6 +218,8 @@ lassign [edges_of $nzmem_west] x0 x1
 lappend track_bands [list [first_track $x0] [last_track [expr {$x1 - $via_strip}]]]
 lassign [edges_of $nzmem_east] x0 x1
 lappend track_bands [list [first_track [expr {$x0 + $via_strip}]] [last_track $x1]]
+lassign [edges_of $bank0] x0 x1
+lappend track_bands [list [first_track $x0] [last_track [expr {$x1 - $via_strip}]]]
 lassign [edges_of $bank1] x0
 set x1 [lindex [edges_of $bank2] 1]
 lappend track_bands [list [first_track [expr {$x0 + $via_strip}]] [last_track [expr {$x1 - $via_strip}]]]

@@ -63,3 +63,23 @@ proc read_constraints {file} {
     }
   }
 }
+
+# every supply pin, taps, macros and added cells included, must be on its net and the grid must reach it
+proc check_supplies {} {
+  set open_supplies 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne [[$iterm getMTerm] getSigType]} {
+        puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open_supplies
+      }
+    }
+  }
+  if {$open_supplies} {
+    error "$open_supplies unconnected supply pins"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}

@@ -9,7 +9,7 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~ICG*" *] -filter "lib_pin_name==SE"]
 }
 
-if {$::env(STAGE) in {3_place 4_cts}} {
+if {[scan $::env(STAGE) %d] < 5} {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing

@@ -31,3 +31,66 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and the chains are stitched by placement"
+
+# scan ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# stream and bus ports while the tester shifts
+[[timing.port]]
+name = "mat_*"
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "sol_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# clocks and resets
+[[timing.port]]
+name = "core_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hclk"
+driver = "BUFx4_ASAP7_75t_R"
+
+# the fabric reset is released on the AHB-Lite budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hresetn"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"

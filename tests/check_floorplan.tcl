@@ -1,5 +1,7 @@
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/kielder_sptrsv/3_place.odb"}]
-read_db $database
+# a fault script may load and alter the database first
+if {[ord::get_db_block] eq "NULL"} {
+  read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/kielder_sptrsv/3_place.odb"}]
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -344,6 +346,35 @@ foreach bterm [$block getBTerms] {
   }
   lappend lengths $length
 }
+# scan enable, through its buffer tree, at every scan flop and at the clock gates' test enable
+set enable_nets {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $enable_nets [$net getName]]} continue
+  dict set enable_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend queue [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+}
+set gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match ICG* $master]} continue
+  if {[string match ICG* $master]} {
+    incr gates
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || ![dict exists $enable_nets [$net getName]]} {
+    fail "[$inst getName]/SE is not driven by scan_en"
+  }
+}
+if {!$gates} {
+  fail "the netlist has no clock gate"
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {

@@ -1,0 +1,19 @@
+set input 3_1_place.odb
+source flow/setup.tcl
+read_constraints constraints/func.sdc
+
+# setup repair against ideal clocks
+# one endpoint at a time: the worst paths share their fan-out, and a second call made them worse
+# the closing swap of critical cells to SLVT loads the wide fan-out of the solve state and lost 70 ps on it
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 800 -skip_crit_vt_swap
+repair_design
+
+# legalization
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+global_connect
+check_supplies
+
+write_db $results/3_place.odb
