@@ -19,7 +19,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: synth floorplan place units image check-floorplan check-floorplan-faults ci ci-bench ci-flow ci-early clean-flow
+.PHONY: synth floorplan place units image check-floorplan check-floorplan-faults ci ci-bench ci-flow ci-early ci-checks clean-flow
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(REPORTS)/3_place.timing
@@ -83,7 +83,7 @@ ci:
 	rm -rf $(CI)
 	mkdir -p $(CI)
 	date +%s > $(CI)/start
-	$(MAKE) -k -j 2 ci-bench ci-early
+	$(MAKE) -k -j 3 ci-bench ci-early ci-checks
 	@echo "ci: passed in $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"
 
 ci-bench:
@@ -99,3 +99,10 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(CI)/flow/3_1_place.odb --out $(CI)/early > $(CI)/early.log 2>&1 || true
 	cat $(CI)/early.log
 	$(call verdict,$(CI)/early.log)
+
+# the project's own simulations: RTL cycles against the model, and four-state reset
+include tests/cycles/cycles.mk
+include tests/reset_x/reset_x.mk
+
+ci-checks:
+	$(MAKE) cycles reset-x CYCLES_BUILD=$(CI)/cycles RESET_X_BUILD=$(CI)/reset_x
