@@ -29,6 +29,7 @@ $(RESULTS)/1_synth.v: $(RTL_FILES) flow/synth.tcl
 	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v flow/setup.tcl flow/scan.tcl flow/floorplan.tcl $(SDC)
+	mkdir -p $(REPORTS) $(LOGS)
 	$(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_1_floorplan.odb flow/power_grid.tcl

@@ -853,8 +853,8 @@ of the synthesized netlist over the core area. Data flows from west to east, and
 follows it.
 
 The outline below is derived from the first synthesis with scan flops in and LANES set, as described
-under "Sizes and margins", and it joins the locked limits as a die-area goal at RTL freeze. Entries
-marked pending are filled in from that synthesis.
+under "Sizes and margins", and it joins the locked limits as a die-area goal at RTL freeze. The die
+is 28,871 um2.
 
 .. list-table::
    :header-rows: 1
@@ -864,11 +864,11 @@ marked pending are filled in from that synthesis.
      - Width (um)
      - Height (um)
    * - Die
-     - Pending
-     - Pending
+     - 196.20
+     - 147.15
    * - Core
-     - Pending
-     - Pending
+     - 194.04
+     - 144.99
 
 .. list-table::
    :header-rows: 1
@@ -1022,8 +1022,9 @@ height is three quarters of the width. The macro area is 4,916 um2 (five 128x64 
 two 256x128 macros of 1,404.5 um2 and two 256x32 macros of 351.1 um2). With the plan's first guess
 of 7,200 um2 of cells, the core is 23,300 um2, about 176 x 132 um. The first synthesis, with scan
 flops in and LANES set, replaces the first guess with the figures below, which give the outline in
-"Floorplan". Entries marked pending are filled in from that synthesis, and the runs record keeps
-the report they come from.
+"Floorplan". The die is rounded up to whole rows and tracks, which gives 51.8% on the first
+synthesis (runs record "Trial placement at 800 MHz", run P1). Later netlists of up to 9,802 um2 of
+cells fit the same die or one 0.72 um wider at 51.9%.
 
 .. list-table::
    :header-rows: 1
@@ -1034,16 +1035,16 @@ the report they come from.
      - First synthesis
    * - Standard-cell area (um2)
      - 7,200
-     - Pending
+     - 9,663
    * - Macro area (um2)
      - 4,916
-     - Pending
+     - 4,916
    * - Core area at 52% (um2)
      - 23,300
-     - Pending
+     - 28,134
    * - Core width x height (um)
      - 176 x 132
-     - Pending
+     - 194.04 x 144.99
 
 At the first-guess outline the nonzero memories (84 um) leave 48 um above them for the walkers'
 traffic, and the row-state banks (33.6 um) and column tables (42 um) on opposite edges of the east

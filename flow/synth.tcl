@@ -46,6 +46,14 @@ synth -top $design -noabc {*}$::env(SYNTH_ARGS)
 opt_clean -purge
 renames -wire {t:$_*DFF*}
 
+# the admission and dispatch paths cross the walkers, the ready queue and the solve lanes, so abc maps
+# those units as one, and every other unit on its own
+setattr -mod -set keep_hierarchy 1 *
+setattr -mod -unset keep_hierarchy walker* dispatch* ready_queue* solve_lane*
+flatten
+setattr -mod -unset keep_hierarchy *
+opt_clean -purge
+
 # flops
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt -purge

@@ -90,9 +90,11 @@ cells in the specification and the README; nothing was padded or cut. The locked
 96,000 leaves about 22,000 cells for scan, hold buffers, port buffers and clock trees, against
 the plan's 5,000 to 8,500.
 
-The SLVT share of 26.4% is above the target of at most 25%, and placement repair can only add to
-it. ABC was given the SLVT libraries alongside LVT and RVT, and it takes the fastest cell wherever
-a path is short of slack. The next synthesis keeps SLVT out of mapping and leaves it to repair.
+The SLVT share of 26.4% is above the target of at most 25%. ABC was given the SLVT libraries
+alongside LVT and RVT, and it takes the fastest cell wherever a path is short of slack. Keeping
+SLVT out of mapping was tried later and lost up to 300 ps of placed slack. Mapping the units that
+the long paths cross as one brought the placed share to 23.8% (run P5 in "Trial placement at
+800 MHz").
 
 Not checked in this run: timing of the netlist (read at placement), equivalence, and the scan
 flop swap, which raises flop area before the outline is derived.

@@ -390,8 +390,25 @@ if {[llength $lengths] != 16} {
   fail "chain lengths [lsort -unique -integer $lengths] differ by more than one"
 }
 
-puts [format "floorplan: die %.2f x %.2f um, utilization %.1f%%, %d of %d M7 tracks reserved, %d scan flops on %d chains of %s" \
-  $die_width $die_height $utilization $reserved $tracks $scan_flops [llength $lengths] [lsort -unique -integer $lengths]]
+# threshold voltage mix: SLVT at most a quarter of the logic cells, taps and end cells left out
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
+if {$slvt_share > 25.0} {
+  fail [format "SLVT cells are %.1f%% of %d logic cells, above 25%%" $slvt_share $logic_cells]
+}
+
+puts [format "floorplan: die %.2f x %.2f um, utilization %.1f%%, %d of %d M7 tracks reserved, %d scan flops on %d chains of %s, SLVT %.1f%% of %d cells" \
+  $die_width $die_height $utilization $reserved $tracks $scan_flops [llength $lengths] [lsort -unique -integer $lengths] \
+  $slvt_share $logic_cells]
 if {$failures} {
   puts "CHECK FAIL: $failures findings"
   exit 1

@@ -25,6 +25,7 @@ faults=(
   "chain_break|is on no chain"
   "chain_balance|chain lengths .* differ by more than one"
   "chain_end|chain 0 ends on scan_out"
+  "slvt_share|SLVT cells are .* above 25%"
 )
 
 # each fault, made in memory on the placed database, must give its own finding

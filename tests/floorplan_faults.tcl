@@ -178,6 +178,16 @@ switch $fault {
     $out0 connect $net1
     $out1 connect $net0
   }
+  slvt_share {
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![string match INVx1_ASAP7_75t_* $name] && ![string match BUFx2_ASAP7_75t_* $name]} continue
+      set master [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_SL]]
+      $inst swapMaster $master
+      if {[incr swapped] == 4000} break
+    }
+  }
   default {
     error "unknown fault $fault"
   }

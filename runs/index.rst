@@ -1,0 +1,84 @@
+Runs
+====
+
+Every run that decided something, with the stage it reached. Timing is setup and hold at SS in
+``func`` with ideal clocks and placement parasitics, and area is the die area with, in brackets, the
+standard-cell area including taps. Overflow and DRC counts exist only from global and detailed
+routing, which no run has reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - 0edeba4
+     - Synthesis
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - (9,005 without scan)
+     - First synthesis
+   * - P1
+     - 0edeba4
+     - Placement
+     - -184.2
+     - -18.84
+     - -13.9
+     - ..
+     - ..
+     - 28,871
+     - Trial placement
+   * - P2
+     - 6110efd and working tree
+     - Placement
+     - -94.8
+     - -8.92
+     - -13.0
+     - ..
+     - ..
+     - 28,871
+     - Trial placement
+   * - P3
+     - 6110efd and working tree
+     - Placement and setup repair
+     - -13.4
+     - -0.281
+     - -12.7
+     - ..
+     - ..
+     - 28,871
+     - Trial placement
+   * - P4
+     - fcc930e
+     - Placement and setup repair
+     - -37.4
+     - -0.348
+     - -13.3
+     - ..
+     - ..
+     - 29,083 (10,394)
+     - Trial placement
+   * - P5
+     - fcc930e
+     - Placement and setup repair
+     - -26.0
+     - -0.965
+     - -14.4
+     - ..
+     - ..
+     - 28,871 (10,238)
+     - Trial placement
+
+The model's throughput at 3, 4 and 5 lanes is recorded in "Reference model throughput at 3, 4 and 5
+lanes".
