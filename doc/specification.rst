@@ -264,7 +264,9 @@ Register file and slots
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The column register file has 16 entries of {x FP32, walk pointer 12 bits, end pointer 12 bits} in
-flops, with no latch, macro or timing exception.
+flops, with no latch, macro or timing exception. Each entry also keeps a flag, written with the
+pointers, that the next word of the walk is its last, so that a walker reading the entry late in
+the cycle needs no pointer compare.
 
 .. list-table::
    :header-rows: 1
