@@ -97,7 +97,8 @@ yet in place is marked pending.
      - serious
      - The column tables move to the north edge in the north-east, beside the ready queue and solve
        lanes that read them. The outline is derived after LANES is set, with scan flops in.
-     - Trial floorplan and placement run pending, floorplan check in CI pending
+     - Trial placement run P5 (die 196.20 x 147.15 um, core height 144.99 um) and the floorplan
+       check in CI, which holds macro places, orientations and channels
    * - DR-10
      - Row 4 has L(4,0) to L(4,3), all in bank 0, and rows 0 to 3 are ready. Holding the row for the
        whole D0 to D6 flight spaces its updates eight cycles apart, which cut the model from 2.36 to
@@ -119,7 +120,8 @@ yet in place is marked pending.
      - None to the locked limit, which is a ceiling against runaway synthesis because settings alone
        move the count by about half. The count is tracked against the planned size, which is
        corrected to the measured count.
-     - First synthesis cell table in the runs record, README targets table pending
+     - First synthesis cell table in the runs record (73,589 cells), corrected planned size in the
+       specification, README targets table
    * - R2-1
      - Because columns needed only increasing order, a host could omit empty columns, and tile B's
        missing column 5 would use the start and length left by tile A.
