@@ -192,8 +192,10 @@ yet in place is marked pending.
        copying them, so a torn snapshot is read or the handshake stops.
      - moderate
      - The snapshot handshake follows the event rule: the core's request synchronizer, acknowledge
-       and snapshot register are not reset.
-     - pending
+       and snapshot register are not reset. The RTL already did so, and the specification now
+       says it.
+     - pending: bench run core_reset reads the registers across core resets but does not aim a
+       reset at the copy
    * - R3-5
      - A core reset pulse shorter than an ``hclk`` period can end between two ``hclk`` edges, so
        CORE_IN_RESET and CORE_RESET_SEEN never show it.
