@@ -211,7 +211,8 @@ yet in place is marked pending.
        partial sum and reports it (D6), as the plan counts the path (combine 1, queue 3, announce 1,
        bank and table read 2, multiply 3, write 1). The row cannot be solved before its partial sum
        is final. The specification states the start of the count.
-     - Specification, "Readiness latency"
+     - Specification, "Readiness latency", and ``make cycles``, which measures 11 cycles from the
+       D6 report to the S6 write on every updated row of the chain tile
 
 Later work that changes the architecture is reviewed in the same way, and its findings are added to
 this table.

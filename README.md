@@ -41,7 +41,7 @@ its timing is not sign-off timing. "make ci" is the CI run of the commit that ca
 | Signal layers M1 to M7, power on M8 and M9 | as planned | signal routing set to M2 to M7 (M1 for cell pins), straps on M8 and M9 | P5, `make check-floorplan` |
 | SLVT share | at most 25% of cells | 23.8% of 78,237 | P5, `make check-floorplan` |
 | Cells | at most 96,000 (plan 48,000) | 73,589 synthesized first, 78,237 placed | [runs/first_synthesis.rst](runs/first_synthesis.rst), P5 |
-| Readiness path | at most 12 cycles | 11, counted in the specification | not measured yet |
+| Readiness path | at most 12 cycles | 11 on every one of the 255 updated rows of the chain tile | `make cycles` |
 | Static IR drop | within 3% per rail | not run | none |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | `make ci` |
 | Coverage | 90% of lines and branches, from RTL freeze | 99.8% of lines, 99.5% of branches | `signoff run --only coverage` on the RTL before fcc930e, outside CI |
@@ -56,8 +56,7 @@ placement at full size, which meets the floorplan, scan, SLVT and trial timing t
 early sign-off run on the placed database.
 
 Open: clock trees, routing, GDS, the hand-off views and the whole `signoff run` in both modes;
-hold, which is repaired after the clock trees; static IR drop; the measurement of the readiness
-path; and RTL freeze. The design is not signed off.
+hold, which is repaired after the clock trees; static IR drop; and RTL freeze. The design is not signed off.
 
 The first synthesis gave 73,589 cells against the planned 48,000, almost all of the difference in
 the walkers and dispatch, so the planned size is corrected to 74,000 cells in the specification.
@@ -74,8 +73,8 @@ updates per 1,000 cycles by five; other seeds of the same tile generator give 2,
 The test command is `make ci`, which `.ci/run` calls after installing its packages. It runs
 `signoff run --only lock,design,bench,mutants`, the flow through legalized global placement with its
 floorplan and scan check, `signoff run --early` on the placed database, the comparison of RTL update
-and solution cycles with the model (`make cycles`) and the four-state reset simulation
-(`make reset-x`). Other targets:
+and solution cycles with the model (`make cycles`, which also measures the readiness path on the
+chain tile) and the four-state reset simulation (`make reset-x`). Other targets:
 
 | Target | Result |
 |---|---|
