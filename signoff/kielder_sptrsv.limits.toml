@@ -72,3 +72,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_updates_per_kcycle"
 min = 2600
+
+# outline at RTL freeze: 4:3 at 52% of the synthesized cells and macros, 196.20 x 147.15 um
+[[goal]]
+figure = "die_area_um2"
+max = 28871
