@@ -8,10 +8,12 @@ SYNTH_ARGS ?=
 SYNTH_PERIOD_PS ?= 1250
 
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(wildcard rtl/*.sv))
+RTL_FILES := $(RTL_FILES)
 
 RESULTS := $(BUILD)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
+KEYS := $(BUILD)/keys
 export DESIGN RESULTS REPORTS THREADS RTL_FILES SYNTH_ABC SYNTH_ARGS SYNTH_PERIOD_PS
 
 OPENROAD := openroad -exit -no_splash -no_init -threads $(THREADS)
@@ -19,74 +21,87 @@ SDC := constraints/func.sdc constraints/shift.sdc
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: synth floorplan place cts route final units image check-floorplan check-floorplan-faults ci ci-bench ci-flow ci-early ci-checks ci-scan clean-flow
+.PHONY: synth floorplan place cts route eco final units image ir check-floorplan check-floorplan-faults ci ci-bench ci-flow ci-early ci-checks ci-scan clean-flow
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(REPORTS)/3_place.timing
 cts: $(REPORTS)/4_cts.timing $(REPORTS)/4_cts_clocks.txt
 route: $(REPORTS)/5_1_grt.timing $(RESULTS)/5_2_route.odb
+eco: $(RESULTS)/5_3_eco.odb
 final: $(RESULTS)/6_final.odb
 
-$(RESULTS)/1_synth.v: $(RTL_FILES) flow/synth.tcl
-	mkdir -p $(REPORTS) $(LOGS)
+# input keys
+# a target depends on the databases it reads and on one key for all its other inputs, so a new
+# checkout over a kept build redoes only what changed in content
+# keys are written while make expands the recipe, so make -n lists none and still sees their dates
+key = $(eval $(KEYS)/$(1).key: $(2))$(eval $(KEYS)/$(1).key: KEY_VARIABLES := $(3))$(KEYS)/$(1).key
+key_values = $(foreach name,$(KEY_VARIABLES),'$(name)=$(subst ','\'',$($(name)))')
+write_key = $(shell flow/key.sh $@ $(filter-out FORCE,$^) -- $(key_values) || echo false)
+
+$(KEYS)/%.key: FORCE
+	+$(write_key)
+
+.PHONY: FORCE
+
+# stages
+$(REPORTS) $(LOGS):
+	mkdir -p $@
+
+$(RESULTS)/1_synth.v: $(call key,1_synth,$(RTL_FILES) flow/synth.tcl,SYNTH_ABC SYNTH_ARGS SYNTH_PERIOD_PS) | $(REPORTS) $(LOGS)
 	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v flow/setup.tcl flow/scan.tcl flow/floorplan.tcl $(SDC)
-	mkdir -p $(REPORTS) $(LOGS)
-	$(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl
+# database, database read, log, script and its other inputs
+define stage
+$(RESULTS)/$(1): $(RESULTS)/$(2) $(call key,$(basename $(1)),flow/setup.tcl $(4)) | $(REPORTS) $(LOGS)
+	$$(OPENROAD) -log $$(LOGS)/$(3).log $(firstword $(4))
+endef
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_1_floorplan.odb flow/power_grid.tcl
-	$(OPENROAD) -log $(LOGS)/2_2_power_grid.log flow/power_grid.tcl
-
-$(RESULTS)/3_1_place.odb: $(RESULTS)/2_floorplan.odb flow/scan.tcl flow/place.tcl
-	$(OPENROAD) -log $(LOGS)/3_1_place.log flow/place.tcl
-
-$(RESULTS)/3_place.odb: $(RESULTS)/3_1_place.odb flow/place_repair.tcl
-	$(OPENROAD) -log $(LOGS)/3_2_place_repair.log flow/place_repair.tcl
-
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl
-	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
-
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
-	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/global_route.tcl
-
-$(RESULTS)/5_1_grt_shift.odb: $(RESULTS)/5_1_grt.odb flow/global_route_shift.tcl
-	$(OPENROAD) -log $(LOGS)/5_1_grt_shift.log flow/global_route_shift.tcl
-
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt_shift.odb flow/detail_route.tcl
-	$(OPENROAD) -log $(LOGS)/5_2_route.log flow/detail_route.tcl
-
-$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb flow/final.tcl
-	$(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
+$(eval $(call stage,2_1_floorplan.odb,1_synth.v,2_1_floorplan,flow/floorplan.tcl flow/scan.tcl constraints/func.sdc))
+$(eval $(call stage,2_floorplan.odb,2_1_floorplan.odb,2_2_power_grid,flow/power_grid.tcl))
+$(eval $(call stage,3_1_place.odb,2_floorplan.odb,3_1_place,flow/place.tcl flow/scan.tcl constraints/func.sdc))
+$(eval $(call stage,3_place.odb,3_1_place.odb,3_2_place_repair,flow/place_repair.tcl constraints/func.sdc))
+$(eval $(call stage,4_cts.odb,3_place.odb,4_cts,flow/cts.tcl constraints/func.sdc))
+$(eval $(call stage,5_1_grt.odb,4_cts.odb,5_1_grt,flow/global_route.tcl constraints/func.sdc))
+$(eval $(call stage,5_1_grt_shift.odb,5_1_grt.odb,5_1_grt_shift,flow/global_route_shift.tcl constraints/shift.sdc))
+$(eval $(call stage,5_2_route.odb,5_1_grt_shift.odb,5_2_route,flow/detail_route.tcl))
+$(eval $(call stage,5_3_eco.odb,5_2_route.odb,5_3_eco,flow/eco.tcl $(SDC)))
+$(eval $(call stage,6_final.odb,5_3_eco.odb,6_final,flow/final.tcl))
 
 include flow/views.mk
 
 # insertion delay and spread of each clock at the registers, the SRAMs and the port registers
-$(REPORTS)/%_clocks.txt: $(RESULTS)/%.odb flow/clock_report.tcl $(SDC)
+$(REPORTS)/%_clocks.txt: $(RESULTS)/%.odb $(call key,clocks,flow/setup.tcl flow/clock_report.tcl constraints/func.sdc)
 	STAGE=$* $(OPENROAD) -log $(LOGS)/$*_clocks.log flow/clock_report.tcl
 
 # timing of a stage in each mode; a failure leaves the stage's database for inspection
 $(REPORTS)/%.timing: $(REPORTS)/%_func.timing $(REPORTS)/%_shift.timing
 	touch $@
 
-$(REPORTS)/%_func.timing: $(RESULTS)/%.odb flow/timing.tcl $(SDC)
+$(REPORTS)/%_func.timing: $(RESULTS)/%.odb $(call key,func_timing,flow/setup.tcl flow/timing.tcl constraints/func.sdc)
 	STAGE=$* MODE=func $(OPENROAD) -log $(LOGS)/$*_func_timing.log flow/timing.tcl
 	touch $@
 
-$(REPORTS)/%_shift.timing: $(RESULTS)/%.odb flow/timing.tcl $(SDC)
+$(REPORTS)/%_shift.timing: $(RESULTS)/%.odb $(call key,shift_timing,flow/setup.tcl flow/timing.tcl constraints/shift.sdc)
 	STAGE=$* MODE=shift $(OPENROAD) -log $(LOGS)/$*_shift_timing.log flow/timing.tcl
 	touch $@
 
 # worst placed paths of the functional mode by unit
 units: $(REPORTS)/3_place_func_units.txt
-$(REPORTS)/3_place_func_units.txt: $(RESULTS)/3_place.odb flow/unit_timing.tcl $(SDC)
+$(REPORTS)/3_place_func_units.txt: $(RESULTS)/3_place.odb $(call key,units,flow/setup.tcl flow/unit_timing.tcl constraints/func.sdc)
 	STAGE=3_place MODE=func $(OPENROAD) -log $(LOGS)/3_place_units.log flow/unit_timing.tcl
 
 # layout picture and estimated congestion map of a stage
 IMAGE_STAGE ?= 6_final
 image: $(RESULTS)/$(IMAGE_STAGE).png
-$(RESULTS)/%.png: $(RESULTS)/%.odb flow/image.tcl
+$(RESULTS)/%.png: $(RESULTS)/%.odb $(call key,image,flow/image.tcl)
 	STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/$*_image.log flow/image.tcl
+
+# static IR drop of a stage
+IR_STAGE ?= 3_place
+ir: $(REPORTS)/$(IR_STAGE)_ir.txt
+$(REPORTS)/%_ir.txt: $(RESULTS)/%.odb $(call key,ir,flow/setup.tcl flow/ir_drop.tcl constraints/func.sdc \
+    signoff/$(DESIGN).limits.toml $(IR_INSTANCE_POWER),IR_INSTANCE_POWER)
+	STAGE=$* $(OPENROAD) -log $(LOGS)/$*_ir.log flow/ir_drop.tcl
 
 PLACED ?= 3_place
 check-floorplan: $(RESULTS)/$(PLACED).odb
@@ -148,6 +163,7 @@ include tests/cycles/cycles.mk
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 include tests/check_regfile.mk
+include tests/check_timing_views.mk
 
 ci-checks:
 	$(MAKE) cycles reset-x CYCLES_BUILD=$(CI)/cycles RESET_X_BUILD=$(CI)/reset_x
