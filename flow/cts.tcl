@@ -18,11 +18,15 @@ puts "cts: [llength $macro_clocks] SRAM clock pins taken off the trees"
 
 # trees from LVT buffers, with double spacing on the trunk
 # the dummy loads that balance the tree would come from a clock inverter that has no layout here
+# M4 and M5 have about 20 ohm/um, so tree segments get a buffer every 50 um
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr root_only -dont_use_dummy_load -repair_clock_nets
+  -sink_clustering_enable -apply_ndr root_only -dont_use_dummy_load -repair_clock_nets \
+  -distance_between_buffers 50
 
-# each SRAM clock pin hangs on the nearest leaf net below its old net, so it shares the registers' latency
+# each SRAM gets a leaf buffer of its own, driven from the parent of the nearest register leaf, so
+# that it shares the registers' latency
+# its clock pins take 25 fF each, which on a register leaf raised that leaf's slew to 125 ps
 proc leaf_nets {root} {
   set leaves {}
   set queue [list $root]
@@ -44,8 +48,13 @@ proc leaf_nets {root} {
   }
   return $leaves
 }
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_pins {}
 foreach entry $macro_clocks {
-  lassign $entry iterm root
+  dict lappend sram_pins [[lindex $entry 0] getInst] $entry
+}
+dict for {macro entries} $sram_pins {
+  lassign [lindex $entries 0] iterm root
   set pin [$iterm getBBox]
   set best {}
   foreach net [leaf_nets $root] {
@@ -56,10 +65,31 @@ foreach entry $macro_clocks {
     }
   }
   if {![llength $best]} {
-    error "cts: no leaf net for [[$iterm getInst] getName]"
+    error "cts: no leaf net for [$macro getName]"
   }
-  $iterm connect [lindex $best 1]
+  set parent [[[[[lindex $best 1] getFirstOutput] getInst] findITerm A] getNet]
+
+  # the buffer stands just outside the macro edge that has the pins, level with them, and is legalised below
+  set name [string map {. _} [$macro getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  set outline [$macro getBBox]
+  if {[$pin xMin] < ([$outline xMin] + [$outline xMax]) / 2} {
+    set x [expr {[$outline xMin] - 4000}]
+  } else {
+    set x [expr {[$outline xMax] + 1000}]
+  }
+  set y [expr {[$pin yMin] / 270 * 270}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
 }
+detailed_placement
 
 # port budgets now count from the trees' mean arrival
 set ::clock_tree_built 1
@@ -71,7 +101,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # timing repair at both corners
-repair_timing -setup -setup_margin 10 -max_passes 400 -skip_crit_vt_swap
+repair_timing -setup -setup_margin 15 -max_passes 400 -skip_crit_vt_swap
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose

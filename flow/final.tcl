@@ -1,4 +1,4 @@
-set input 5_2_route.odb
+set input 5_3_eco.odb
 source flow/setup.tcl
 global_connect
 check_supplies

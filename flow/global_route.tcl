@@ -19,8 +19,8 @@ if {[catch {global_route -verbose -congestion_iterations 100 -congestion_report_
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
-repair_timing -setup -setup_margin 5 -max_passes 200 -skip_crit_vt_swap
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 20 -max_passes 200 -skip_crit_vt_swap
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

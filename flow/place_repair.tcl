@@ -7,7 +7,7 @@ read_constraints constraints/func.sdc
 # the closing swap of critical cells to SLVT loads the wide fan-out of the solve state and lost 70 ps on it
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 800 -skip_crit_vt_swap
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 
 # legalization
 detailed_placement

@@ -53,6 +53,15 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 # the platform's clock estimate has the resistance of thin layers, but the trees are routed on M5
 set_wire_rc -clock -layer M5
+# signal capacitance fitted to the extracted routes of run F1, about 7% above the platform's and 27% on M7
+# the clock keeps the platform's M5 value set above, because its double-spaced trunks couple less
+set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 1.993E-01
+set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.684E-01
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.029E-01
+set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.807E-01
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 1.781E-01
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.870E-01
+set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.855E-01
 if {[file extension $input] eq ".odb"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
