@@ -132,6 +132,7 @@ signoff-checks: $(RESULTS)/6_final.odb
 	$(MAKE) check-regfile
 	$(MAKE) scan-shift
 	$(MAKE) $(REPORTS)/6_final_clocks.txt
+	$(MAKE) check-timing-views
 	$(MAKE) cycles reset-x
 
 # continuous integration

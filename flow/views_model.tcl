@@ -14,7 +14,8 @@ if {[scan $stage %d] >= 5} {
   estimate_parasitics -placement
 }
 
-# the constraints lack set_driving_cell, which write_timing_model would count into every arc
+# the constraints lack set_driving_cell and set_load, which write_timing_model would count into the
+# port arcs, and the top level adds its own driver and load to them
 set ::clock_tree_built [expr {[scan $stage %d] >= 4}]
 read_constraints $::env(MODEL_SDC)
 set liberty $::env(LIBERTY)
@@ -28,3 +29,8 @@ close $file
 set file [open $liberty w]
 puts -nonewline $file [string map {\\[ [ \\] ]} $text]
 close $file
+
+# the view for hold checks at the top level gets the earliest clock-to-output
+if {[info exists ::env(CLOCK_TO_OUTPUT)] && $::env(CLOCK_TO_OUTPUT) eq "earliest"} {
+  source flow/views_earliest.tcl
+}
