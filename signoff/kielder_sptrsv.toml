@@ -32,6 +32,14 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# UPDATES passes bit 23 only after 2^23 updates (4,097 tiles, about 7 million core cycles), so
+# this run stays out of the design's list, which gatesim repeats on every netlist
+[[extra_bench]]
+top = "kielder_sptrsv_tb"
+files = ["tb/kielder_sptrsv_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=update_counter"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

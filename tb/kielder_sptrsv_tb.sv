@@ -859,9 +859,12 @@ module kielder_sptrsv_tb;
                         expect_record.size(), expect_record.size() > 0 ? {", first ", tile_name()} : ""));
   end
 
-  initial begin : time_limit
-    #(4_000_000);
-    give_up("simulated time passed 4 ms");
+  realtime time_limit = 4_000_000;
+
+  initial begin : time_limit_watch
+    wait (clocks_on);
+    #(time_limit);
+    give_up($sformatf("simulated time passed %0.1f ms", time_limit / 1.0e6));
   end
 
   // ahb master, with a second slave on the same bus
@@ -1525,6 +1528,44 @@ module kielder_sptrsv_tb;
     stream_add(tail_chunk, "diagonal tile with its last column left out");
     stream_add(0, "diagonal tile after the last column was left out");
     run_stream("tiles with a column left out");
+  endtask
+
+  // UPDATES past bit 23: the case's tile sent back to back until 2^23 updates have been counted,
+  // every tile checked against the model's pairs and cycles, the counters read once at the end
+  int counter_tiles = 0;
+
+  function automatic void plan_update_counter();
+    if (case_records != 1 || record_error(0) != 0 || record_updates(0) == 0)
+      give_up($sformatf("%s must hold one tile that solves without error", case_name));
+    counter_tiles = (1 << 23) / record_updates(0) + 1;
+    void'($value$plusargs("tiles=%d", counter_tiles));
+    time_limit = 1.0e6 + 3.0 * counter_tiles * (chunk_beats(0) * 4 + model_cycles[0]) * core_period;
+  endfunction
+
+  task automatic run_update_counter();
+    longint updates;
+    longint cycles;
+    logic [31:0] counted;
+    power_on(1'b0, 1'b1);
+    enable_engine();
+    for (int t = 0; t < counter_tiles; t++) begin
+      expect_tile(0, KIND_RECORD, "");
+      drive_chunk(0);
+    end
+    updates = 0;
+    cycles = 0;
+    for (int t = 0; t < counter_tiles; t++) begin
+      wait_tiles(tiles_done + 1, $sformatf("%s tile %0d of %0d", case_name, t, counter_tiles));
+      if (last_tile_stalls != 0)
+        mismatch($sformatf("bench: sol_tready fell during %s tile %0d", case_name, t));
+      updates += record_updates(0);
+      cycles += solve_cycles_expected(0);
+    end
+    $display("update_counter: %0d tiles, %0d updates, %0d solve cycles", counter_tiles, updates, cycles);
+    check_totals(counter_tiles, 32'(updates), 0, "update_counter");
+    ahb_read(REG_SOLVE_CYCLES, counted);
+    if (counted != 32'(cycles))
+      mismatch($sformatf("update_counter: SOLVE_CYCLES %0d, expected %0d", counted, cycles));
   endtask
 
   // register map and events
@@ -2269,6 +2310,8 @@ module kielder_sptrsv_tb;
     random_state[SINK_RANDOM_STREAM] = 32'h7F4A_7C15 ^ (32'(seed) * 32'hC2B2_AE35);
     run_name = $sformatf("test=%s seed=%0d", test_name, seed);
     load_case(case_name);
+    if (test_name == "update_counter")
+      plan_update_counter();
     clocks_on = 1'b1;
     case (test_name)
       "workload": run_workload();
@@ -2285,6 +2328,7 @@ module kielder_sptrsv_tb;
       "registers": run_registers();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
+      "update_counter": run_update_counter();
       default: give_up({"unknown test ", test_name});
     endcase
     end_of_run();

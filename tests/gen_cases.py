@@ -215,6 +215,17 @@ def age_tile(rng, rows=256, blockers=48, stuck=14):
     return spec
 
 
+def counter_tile(rng, sources=52, sinks=40, nnz=2048):
+    # two levels of 92 rows carry the full 2,048 nonzeros. The loader takes two slots a cycle, so
+    # few rows per tile give the fewest cycles per update for the long counter run.
+    spec = Spec(sources + sinks, rng)
+    pairs = [(i, j) for j in range(sources) for i in range(sources, sources + sinks)]
+    for i, j in sorted(rng.sample(pairs, nnz)):
+        spec.add(i, j)
+    spec.shuffle_columns()
+    return spec
+
+
 def top_entry_leaves(core):
     trace = core.trace
     return any(now['window'][1] == 15 and after['window'][1] == 14 and now['banks'][0] == 'solve over update'
@@ -443,6 +454,8 @@ def generate(folder, lanes):
     summary.append(('registers', results))
 
     single('reset_tile', encode(random_tile(random.Random(11), 200, 700, gap=4, span=96)))
+
+    single('update_counter', encode(counter_tile(random.Random(12))), 92, 2048)
     return summary
 
 
