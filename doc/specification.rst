@@ -914,12 +914,47 @@ carry no block wiring and no via, and the LEF abstract shows them free.
 Power grid
 ~~~~~~~~~~
 
-Power uses M1 and M2 followpins, straps on M8 (horizontal) and M9 (vertical), and via stacks placed
-outside the M7 reservation bands. The macros' power pins on M4 are strapped straight to M8. The
-supplies enter at the block's M9 strap pins. Static IR drop is held within 3% on VDD and on VSS,
-with the macros at the powers in the memory table, and that limit is shared with the level above, as
-described in the integration notes. Flip-flops and clock buffers use LVT, repair may use SLVT up to
-25% of the cells, and RVT is allowed.
+Power uses M1 and M2 followpins, straps on M5 (vertical) and M6 (horizontal) that lift and spread
+the rails, and straps on M8 (horizontal) and M9 (vertical). The supplies enter at the block's M9
+strap pins. Static IR drop is held within 3% on VDD and on VSS, with the macros at the powers in the
+memory table, and that limit is shared with the level above, as described in the integration notes.
+Flip-flops and clock buffers use LVT, repair may use SLVT up to 25% of the cells, and RVT is allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 16 54
+
+   * - Layer
+     - Width and spacing (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Followpin rails of every row
+   * - M5
+     - 0.12, 0.072
+     - 5.4
+     - Columns over the rows, one down the middle of each 12 um edge strip; stacked to M8 wherever
+       they cross it
+   * - M6
+     - 0.288, 0.096
+     - 10.8
+     - Sideways links between the M5 columns
+   * - M8
+     - 1.6, 0.8
+     - 5.4
+     - Horizontal straps over the whole die, macros included
+   * - M9
+     - 1.6, 0.8
+     - 10.8
+     - Vertical straps, the block's supply pins
+
+Every M5 to M8 stack stands outside the M7 bands: the bands are laid out after the grid and open
+around every supply shape on M7, so that no column loses its stacks under a band. A stack keeps four
+rows of cuts, which keeps its M6 landing under the deck's 640 nm limit. Each macro's M4 supply pins
+are taken up to M8 by two strap pairs on M5 within 1.2 um of its pin edge, and further M5 straps
+every 1.6 um across the macro tie its M4 supply rows together, without stacks, under the bands.
 
 Clocking
 ~~~~~~~~
@@ -1053,7 +1088,10 @@ traffic, and the row-state banks (33.6 um) and column tables (42 um) on opposite
 half leave about 56 um between them. The tallest macro fits any core height above about 100 um.
 
 The M7 reservation takes one third of the M7 tracks, which at a 176 um width and a 64 nm pitch is
-about 917 tracks or 59 um of band width.
+about 917 tracks or 59 um of band width. At the final width of 196.20 um it is 1,022 of 3,066
+tracks. Over the south memories and the east strip, cut around the 0.5 um keep-outs of the stack
+columns they cross, the bands have room for about 1,030 tracks, so the reservation fits with a few
+tracks to spare and stays clear of the centre.
 
 There are 260 pins on the west edge, 259 on the east edge, 88 on the north edge and 35 on the south
 edge. At a 132 um height the west edge has about one pin every 0.5 um, which is ten tracks of M4 at
@@ -1063,8 +1101,16 @@ Power
 ~~~~~
 
 Macro power for the IR-drop analysis is 20 mW in total (two 4 mW, five 2 mW and two 1 mW macros).
-Logic power is estimated at the first routed run with the activity of the workload run, and it is
-recorded in the runs record.
+Sign-off adds each macro's Liberty power to it, which makes a row-state bank 6.45 mW and the whole
+block 74.0 mW on the workload run (run F1). At 0.7 V that is 106 mA, and the 3% limit is 21 mV.
+
+The macros bound the grid. A row-state bank draws 9.2 mA, all of it through the stacks on its
+1.4 um pin strip: two strap pairs crossing an M8 strap every 5.4 um give six stacks a rail over its
+33.6 um height, about 1.5 mA each. A stack of V5, V6 and V7 with four rows of cuts is a few ohms, so
+the stacks alone take several millivolts, and at the 10.8 um M8 pitch of run F1 they took twice
+that. The logic draws about 3.8 uA/um2, or 0.11 mA at each crossing of an M5 column and an M8
+strap, where the columns and straps are both 5.4 um apart. The flow's own analysis put both rails
+at 1.7% on F1's placement with this grid (runs record "Closure studies", run I1).
 
 Cell count after placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
