@@ -90,6 +90,26 @@ routing.
      - 0
      - 28,871 (10,872)
      - First full pass
+   * - I1
+     - fcc930e
+     - Power grid variants on F1's placement
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - 28,871
+     - Closure studies
+   * - E1
+     - fcc930e
+     - Post-route repair on F1's routes
+     - +5.2
+     - 0
+     - -2.2
+     - ..
+     - ..
+     - 28,871
+     - Closure studies
 
 The model's throughput at 3, 4 and 5 lanes is recorded in "Reference model throughput at 3, 4 and 5
 lanes".

@@ -81,17 +81,22 @@ from the freeze on, and an RTL change now needs a reason from a report, a review
 
 Known weaknesses:
 
-- The mutant score is 27 of 30. The three survivors are an unreachable bank index bit of solve lane
-  1, a window hole count that needs six holes where at most four occur, and bit 23 of the update
-  counter, which no short run reaches. A fourth, in control, is a register-file bypass that the
-  walkers never use.
+- The mutant score is 28 of 30, and 19 of 20 in control. The `update_counter` bench run, which sends
+  one tile 4,097 times to count 2^23 updates, kills the mutant on bit 23 of the update counter. The
+  three survivors cannot be reached from the ports: bit 0 of solve lane 1's bank select stuck at 1
+  (lane 1 receives only odd rows, and an invalid cycle's sum reaches no port), a window hole count
+  that differs only with six holes under a valid entry (the window holds at most four, as the
+  walker's assertion checks), and walker 1's pointer bypass of the last flag in the register file
+  (a walker reads the flag only when it takes over its next column, which no pointer write
+  addresses). At `--release` the extra run does not count, and the score there stays 27 of 30.
 - The model clears 2,800 updates per 1,000 cycles by five. Other seeds of the same tile generator
   give 2,741 to 2,848.
 - Two loader lines (COLUMN_ORDER on the final beat) are not covered and appear unreachable.
 - The SRAMs have no layout in the kit, so the GDS holds them as empty cells and the decks see only
   their LEF pins.
 - The flow's timing before routing was 30 to 40 ps more optimistic than sign-off's on the extracted
-  routes.
+  routes in run F1. The wire model is now fitted to F1's extraction, and about 6 ps of per-net
+  spread (one standard deviation) remains, which the repair margins cover.
 
 ## Building and testing
 
@@ -112,8 +117,12 @@ targets:
 | `make place` | Floorplan, power grid, placement and setup repair, with timing in both modes |
 | `make cts` | Clock trees, then setup and hold repair against the propagated clocks |
 | `make route` | Global route (stops on any overflow), shift-mode hold repair, fill and detailed route |
+| `make eco` | Post-route repair on the extracted routes: a block that meets its targets keeps its routes, then threshold swaps alone, then full repair and routing again |
 | `make final` | The final database `6_final.odb` |
-| `make views` | GDS, netlists, SPEF, SDC of each mode, Liberty at SS and FF and the LEF abstract, with the check that the abstract leaves the M7 bands free |
+| `make views` | GDS, netlists, SPEF, SDC of each mode, Liberty at SS (for setup) and FF (for hold) and the LEF abstract, with the check that the abstract leaves the M7 bands free |
+| `make handoff` | The views with the sign-off record of the same GDS, in `build/kielder_sptrsv/handoff` with a manifest of hashes and the commit |
+| `make check-timing-views` | Each Liberty view against the block's own timing at its corner (`check-timing-views-fault` shows it failing) |
+| `make ir` | Static IR drop of a stage (`IR_STAGE`, default `3_place`) from the flow's own analysis |
 | `make units` | Worst placed paths by unit |
 | `make image` | Layout picture and estimated congestion map of a stage (`IMAGE_STAGE`, default `6_final`) |
 | `make check-floorplan` | Outline, utilization, macros, pins, layers, M7 bands, scan chains and SLVT share of a stage (`PLACED`) |
@@ -122,7 +131,9 @@ targets:
 | `make scan-shift` | A shift through every scan chain of a netlist (`SCAN_NETLIST`, default `6_final.v`) |
 | `make scan-shift-fault` | The same shift on copies with a broken chain, each of which must fail |
 
-`build/` is a link to a folder outside the checkout. The model and the test tiles are rebuilt with
+Every stage is keyed on the content of its inputs (scripts, constraints, RTL and settings, in
+`build/kielder_sptrsv/keys`), so a new checkout over a kept build folder redoes only the stages
+whose inputs changed. `build/` is a link to a folder outside the checkout. The model and the test tiles are rebuilt with
 `python3 tests/gen_cases.py`.
 
 The project needs these installed tools: the sign-off command `signoff` (1.6d), Yosys 0.69 with its
