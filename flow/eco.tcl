@@ -1,13 +1,10 @@
 set input 5_2_route.odb
 source flow/setup.tcl
-set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # extracted parasitics at each corner
-# repair keeps the extraction for every net it does not touch; the nets it builds have no estimate,
-# because an estimate mixed with a read SPEF stops repair with EST-0104, so the margins cover them
 define_process_corner -ext_model_index 0 X
 proc extract_and_read {spef} {
   global platform corners
@@ -40,24 +37,22 @@ proc write_report {} {
 extract_and_read $results/5_3_eco_before.spef
 report_eco before
 
-# a block that meets setup, hold, slew and capacitance on its extraction keeps its routes
-proc routes_kept {label} {
-  global results
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
-      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-    puts "eco: $label, routes kept"
-    write_report
-    write_db $results/5_3_eco.odb
-    exit
-  }
+# a block that meets setup, hold, slew and capacitance on its extraction goes through unchanged
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 5e-12
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  puts "eco: nothing to repair"
+  write_report
+  write_db $results/5_3_eco.odb
+  exit
 }
-routes_kept "nothing to repair"
 
 # the global router follows every change from here on; a master swap without it crashes the tool
 global_route -start_incremental
 
-# threshold swaps keep each cell's outline and pins, so setup and slew are first repaired by faster
-# variants alone
+# repair by threshold swaps alone, which keep each cell's outline and pins and so every route
+# new or resized cells would need the whole block routed again: with the untouched wires kept, the
+# router reported broken connectivity on 14,391 nets of F1 and crashed
+# setup and slew take faster variants
 repair_timing -setup -setup_margin 5 -sequence "vt_swap" -max_passes 200
 
 # the driver of each net over the slew limit takes its fastest variant
@@ -81,75 +76,62 @@ foreach line [split $violators "\n"] {
 }
 puts "eco: $slew_swaps threshold swaps for slew"
 
-report_eco swapped
-routes_kept "threshold swaps only"
-
-# cells present before the repair keep their places
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-# repair on the extracted routes
-# the fill goes out for the new cells and comes back afterwards with the masters it had
-set fill {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
-    lappend fill [[$inst getMaster] getName]
+# hold by slower variants of the simple gates on each short path (SLVT to LVT to RVT), each swap
+# kept only where setup stays met
+# XOR, XNOR and adder cells are left alone, because their timing arcs differ between the corners'
+# libraries
+proc slower_variant {master} {
+  if {![regexp {^(INV|BUF|AND|OR|NAND|NOR|AO|OA|AOI|OAI)[0-9x]} $master]} {
+    return ""
   }
-}
-set fill [lsort -unique $fill]
-remove_fillers
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 15 -max_passes 200 -skip_crit_vt_swap
-repair_timing -hold -hold_margin 8
-report_eco repaired
-
-# only new and resized cells move
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+  foreach {from to} {_SL _L _L _R} {
+    if {[regsub "_ASAP7_75t${from}\$" $master "_ASAP7_75t${to}" other]} {
+      if {[[ord::get_db] findMaster $other] ne "NULL" && [llength [get_lib_cells -quiet */$other]]} {
+        return $other
+      }
+      return ""
     }
-  } else {
-    incr changed
   }
+  return ""
 }
-puts "eco: $changed new or resized cells"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+set hold_swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+  # the paths go stale with the first swap, so each round first lists every candidate cell
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 5] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq ""} continue
+      set cell [sta::sta_to_db_inst $inst]
+      if {[[$cell getMaster] isSequential]} continue
+      # the path starts with the clock tree, whose buffers are no candidates
+      set net [[$cell findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set other [slower_variant [[$cell getMaster] getName]]
+      if {$other eq ""} continue
+      dict set candidates [get_full_name $inst] [list $inst [get_full_name $pin] [[$cell getMaster] getName] $other]
+      break
+    }
   }
-}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-
-# with the untouched wires kept, the router reported broken connectivity on 14,391 nets of F1 and
-# crashed, so every signal wire goes and the whole block is routed again from the global routes
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  set swapped 0
+  dict for {name candidate} $candidates {
+    lassign $candidate inst pin master other
+    set cell [sta::sta_to_db_inst $inst]
+    $cell swapMaster [[ord::get_db] findMaster $other]
+    if {[sta::worst_slack_cmd max] < 0} {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    } else {
+      incr swapped
+    }
   }
+  incr hold_swaps $swapped
+  puts [format "eco: hold round %d, %d swaps, hold wns %.1f ps" $round $swapped [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  if {!$swapped} break
 }
-puts "eco: $rerouted nets to route again"
 
-# fill, then detailed routing
-filler_placement $fill
-check_placement -verbose
-global_connect
-check_supplies
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-
-# timing of the repaired routes
-extract_and_read $results/5_3_eco.spef
-report_eco after
+report_eco swapped
 write_report
-
 write_db $results/5_3_eco.odb
+

@@ -163,16 +163,15 @@ The stage was tried in three forms, each of which decided the next:
 
       final |  0 |  128 |  0 |  0 |  0 | +0.0% |  5.239 | ... | g_update\[0\].u_lane.d1_value\[3\]$_DFF_P_/D
 
-- Hold repaired by slower threshold variants on the short paths, each swap kept only where the setup
-  slack through the cell stayed positive: after the swaps the tool read a setup slack of -659.4 ps
-  and a hold slack of -18.1 ps, with and without the clock-tree cells excluded. The cause was not
-  found in the time, so the stage does not use it.
+- Hold repaired by slower threshold variants on the short paths: the first version took LVT for the
+  slowest flavour, which in ASAP7 it is not (SLVT is the fastest, then LVT, then RVT), so its swaps
+  made hold worse; with the right order it is in the stage, limited to the simple gates, because
+  the XOR, XNOR and adder cells have timing arcs that differ between the corners' libraries.
 
-The stage now works in tiers. A block that meets setup, hold, slew and capacitance on its extraction
-keeps its routes untouched. Otherwise faster threshold variants repair setup and slew (each net over
-the slew limit gets the fastest variant of its driver), and the routes are kept if that suffices.
-Only then are cells added or resized, with the whole block routed again. The hold margin that the
-stage leaves is reported, and it is not held to 5 ps when the routes are kept.
+The stage therefore repairs by threshold swaps alone: faster variants for setup and for the driver
+of each net over the slew limit, slower ones for hold, each kept only where setup stays met. It
+keeps every route. A miss that needs new cells, such as hold on a path whose cells are all RVT
+hold buffers already, stays in its report, and the margins before routing must cover it.
 
 Timing views (run V1)
 ---------------------
