@@ -103,6 +103,15 @@ $(REPORTS)/%_ir.txt: $(RESULTS)/%.odb $(call key,ir,flow/setup.tcl flow/ir_drop.
     signoff/$(DESIGN).limits.toml $(IR_INSTANCE_POWER),IR_INSTANCE_POWER)
 	STAGE=$* $(OPENROAD) -log $(LOGS)/$*_ir.log flow/ir_drop.tcl
 
+# drop map of each rail from the static analysis of the last sign-off run, with 3% of 0.7 V at the top
+# of the scale
+.PHONY: ir-map
+ir-map:
+	for rail in VDD:0.7 VSS:0; do \
+	  $(PYTHON_EXE) flow/ir_map.py --voltages $(SIGNOFF_OUT)/ir/$${rail%:*}.voltage.csv --supply $${rail#*:} \
+	    --limit-mv 21 --pixel-um 1 --out $(REPORTS)/6_final_ir_$${rail%:*}.png || exit 1; \
+	done
+
 PLACED ?= 3_place
 check-floorplan: $(RESULTS)/$(PLACED).odb
 	CHECK_DB=$(RESULTS)/$(PLACED).odb $(OPENROAD) -log $(LOGS)/check_floorplan.log tests/check_floorplan.tcl
