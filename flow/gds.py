@@ -1,6 +1,7 @@
 import argparse
 import collections
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -27,8 +28,31 @@ config.read_lef_with_def = False
 via_prefix = config.via_cellname_prefix
 options.lefdef_config = config
 
+# the router ends some wires with a stub of a few nm and no extension, which the reader drops while
+# joining the path, so such a stub is folded into the point before it, or given the default extension
+# where a via stands on its end
+def fold_stubs(text):
+    point = r"\( (\S+) (\S+)(?: (\S+))? \)"
+    stub = re.compile(point + r"\s+\( (\S+) (\S+) 0 \)(?=(\s+(VIA\S*|NEW|;)))")
+    def fold(match):
+        x0, y0, extension, x1, y1, _, following = match.groups()
+        moves = [abs(int(b) - int(a)) for a, b in ((x0, x1), (y0, y1)) if "*" not in (a, b)]
+        if extension is not None or len(moves) != 1 or moves[0] > 10:
+            return match.group(0)
+        if following.startswith("VIA"):
+            return f"( {x0} {y0} ) ( {x1} {y1} )"
+        return f"( {x0} {y0} )"
+    return stub.subn(fold, text)
+
+with open(args.def_file) as source:
+    folded, count = fold_stubs(source.read())
+folded_def = args.out + ".def"
+with open(folded_def, "w") as target:
+    target.write(folded)
 layout = db.Layout()
-layout.read(args.def_file, options)
+layout.read(folded_def, options)
+os.remove(folded_def)
+print(f"gds: {count} wire stubs folded")
 top = layout.cell(args.design)
 if top is None:
     sys.exit(f"gds: {args.def_file} has no cell {args.design}")
