@@ -33,11 +33,13 @@ options.lefdef_config = config
 # where a via stands on its end
 def fold_stubs(text):
     point = r"\( (\S+) (\S+)(?: (\S+))? \)"
-    stub = re.compile(point + r"\s+\( (\S+) (\S+) 0 \)(?=(\s+(VIA\S*|NEW|;)))")
+    stub = re.compile(r"((?:ROUTED|NEW|FIXED|COVER)\s+\S+\s+)?" + point
+                      + r"\s+\( (\S+) (\S+) 0 \)(?=(\s+(VIA\S*|NEW|;)))")
     def fold(match):
-        x0, y0, extension, x1, y1, _, following = match.groups()
+        start, x0, y0, extension, x1, y1, _, following = match.groups()
         moves = [abs(int(b) - int(a)) for a, b in ((x0, x1), (y0, y1)) if "*" not in (a, b)]
-        if extension is not None or len(moves) != 1 or moves[0] > 10:
+        # a wire that is nothing but the stub stays as it is
+        if start or extension is not None or len(moves) != 1 or moves[0] > 10:
             return match.group(0)
         if following.startswith("VIA"):
             return f"( {x0} {y0} ) ( {x1} {y1} )"
