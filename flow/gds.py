@@ -33,18 +33,21 @@ options.lefdef_config = config
 # where a via stands on its end
 def fold_stubs(text):
     point = r"\( (\S+) (\S+)(?: (\S+))? \)"
-    stub = re.compile(r"((?:ROUTED|NEW|FIXED|COVER)\s+\S+\s+)?" + point
-                      + r"\s+\( (\S+) (\S+) 0 \)(?=(\s+(VIA\S*|NEW|;)))")
+    stub = re.compile(point + r"\s+\( (\S+) (\S+) 0 \)(?=(\s+(VIA\S*|NEW|;)))")
+    wire_start = re.compile(r"(ROUTED|NEW|FIXED|COVER)\s+\S+\s+$")
+    folded = []
     def fold(match):
-        start, x0, y0, extension, x1, y1, _, following = match.groups()
+        x0, y0, extension, x1, y1, _, following = match.groups()
         moves = [abs(int(b) - int(a)) for a, b in ((x0, x1), (y0, y1)) if "*" not in (a, b)]
         # a wire that is nothing but the stub stays as it is
+        start = wire_start.search(match.string, max(0, match.start() - 20), match.start())
         if start or extension is not None or len(moves) != 1 or moves[0] > 10:
             return match.group(0)
+        folded.append(match.start())
         if following.startswith("VIA"):
             return f"( {x0} {y0} ) ( {x1} {y1} )"
         return f"( {x0} {y0} )"
-    return stub.subn(fold, text)
+    return stub.sub(fold, text), len(folded)
 
 with open(args.def_file) as source:
     folded, count = fold_stubs(source.read())
