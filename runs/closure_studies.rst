@@ -168,10 +168,11 @@ The stage was tried in three forms, each of which decided the next:
   made hold worse; with the right order it is in the stage, limited to the simple gates, because
   the XOR, XNOR and adder cells have timing arcs that differ between the corners' libraries.
 
-The stage therefore repairs by threshold swaps alone: faster variants for setup and for the driver
-of each net over the slew limit, slower ones for hold, each kept only where setup stays met. It
-keeps every route. A miss that needs new cells, such as hold on a path whose cells are all RVT
-hold buffers already, stays in its report, and the margins before routing must cover it.
+The stage therefore repaired by threshold swaps alone in run C1, where they took setup and slew to
+their targets on the extraction with five swaps, but sign-off's trace of the GDS found six nets
+open at two of the swapped cells (see "Closure run"). The pin shapes of the flavours are equal in
+their LEFs, and the cause was not found in the time. The stage now extracts, reports and passes the
+routed block on unchanged, and every post-route repair it tried is listed above with its failure.
 
 Timing views (run V1)
 ---------------------

@@ -110,6 +110,16 @@ routing.
      - ..
      - 28,871
      - Closure studies
+   * - C1
+     - fcc930e
+     - GDS, views and whole sign-off
+     - -21.2
+     - -0.021
+     - -6.9
+     - 0
+     - 0
+     - 28,871
+     - Closure run
 
 The model's throughput at 3, 4 and 5 lanes is recorded in "Reference model throughput at 3, 4 and 5
 lanes".

@@ -10,67 +10,89 @@ scale each ready row by its reciprocal diagonal.
 The block is `kielder_sptrsv`, one flat level on ASAP7 with nine SRAM macros, at 800 MHz on
 `core_clk` and 400 MHz on `hclk`.
 
-![Routed layout](runs/final_layout.png)
+![Routed layout](runs/c1_layout.png)
 
-The routed block (run F1): nonzero memories in the south-west, row-state banks in the south-east,
+The routed block (run C1): nonzero memories in the south-west, row-state banks in the south-east,
 column tables and ready queue on the north edge, and the M7 bands reserved for the top level shaded
-over them.
+over the memories and the east strip.
 
-The design is not signed off. The first full pass (run F1) took it to a routed, filled GDS with all
-hand-off views, and its whole `signoff run` in both modes gave SIGNOFF FAIL: 24 checks pass, and
-setup, hold, slew, clock slew, one port register's clock skew and static IR drop miss. Each miss is
-listed in `signoff/pending` with its figure. The RTL is frozen at commit fcc930e.
+The design is not signed off. The closure run (run C1, on the RTL frozen at commit fcc930e and the
+flow of commit 8723951) gave SIGNOFF FAIL in its whole `signoff run` of both modes. IR drop, clock slew and the port registers' skew, which failed in F1, now pass, as do LVS,
+equivalence, gate-level simulation and the project's own checks. Setup misses by 21.2 ps on one
+endpoint, hold by 6.9 ps on one endpoint, slew on 6 pins, and the layout deck finds markers of five
+rules that F1 passed.
+Every miss is listed in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures come from the runs named. F1 is the first full pass in
-[runs/first_full_pass.rst](runs/first_full_pass.rst), on the RTL of commit fcc930e, judged by
-`signoff run` (figures in [runs/signoff.csv](runs/signoff.csv)) and the project's own checks on its
-final database. "make ci" is the CI run of the commit that carries this README.
+Figures come from the runs named, all on the RTL of commit fcc930e. C1 is the closure run in
+[runs/closure_run.rst](runs/closure_run.rst), judged by `signoff run` (figures in
+[runs/signoff.csv](runs/signoff.csv)) and the project's own checks on its final database, with the
+flow of commit 8723951. F1 is the first full pass in [runs/first_full_pass.rst](runs/first_full_pass.rst).
+"make ci" is the CI run of the commit that carries this README.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput on the workload tile | at least 2,600 updates per 1,000 cycles (2.6 a cycle) | 2,805 | bench run `workload`, `make ci`, F1 |
+| Throughput on the workload tile | at least 2,600 updates per 1,000 cycles (2.6 a cycle) | 2,805 | bench run `workload`, `make ci`, C1 |
 | Model throughput at 4 lanes | at least 2,800 | 2,805 (730 cycles) | [runs/model_lanes.rst](runs/model_lanes.rst) |
-| RTL cycles against the model | every update, solution and beat | equal on all 11 cases | `make cycles` |
-| Core clock 800 MHz at SS, setup | met | -36.8 ps, 139 of 16,397 endpoints, TNS -1.30 ns (miss) | F1 sign-off |
-| Fabric clock 400 MHz at SS, setup | met | no failing `hclk` endpoint | F1 sign-off |
-| Hold at FF, both modes | met | -2.2 ps on 2 endpoints (miss) | F1 sign-off |
-| Slew | within Liberty | 362 pins over 320 ps, worst 374 ps (miss) | F1 sign-off |
-| Clock trees | clock slew at most 60 ps at TT, port registers within 62.5 ps of the mean | 42 clock pins up to 125 ps, one port register 82 ps off (misses); insertion 281 ps mean, skew 116 ps | F1 sign-off |
-| Scan shift at 100 MHz, 16 balanced chains | chains within one flop | 16 chains of 490 and 491, shift setup +4,610 ps, every chain shifts in simulation | F1 sign-off, `make check-floorplan`, `make scan-shift` |
-| Port budgets and drivers | as locked | constrained and timed | F1 sign-off |
-| Outline | 4:3 at 52% | 196.20 x 147.15 um (28,871 um2), 52.0% of the synthesized cells, 56.1% final, 94.0% with fill | F1, `make check-floorplan` |
-| Pin edges, macro places and orientations | as planned | met | F1, `make check-floorplan` |
-| M7 reserved for the top level | one third of the tracks, free in the LEF | 1,022 of 3,066 tracks, no block wire or via in them, free in the abstract | F1, `make check-floorplan`, `make views` |
-| Signal layers M1 to M7, power on M8 and M9 | as planned | no signal wire above M7 (8,616 um on M7) | F1, `make check-floorplan` |
-| SLVT share | at most 25% of cells | 21.5% of 86,968 | F1, `make check-floorplan` |
-| Cells | at most 96,000 (plan 74,000) | 75,295 synthesized, 86,968 placed | F1 sign-off |
-| Register file | area, read slack and read net reported | 7,309 cells, 1,076 um2, worst read slack +74.3 ps, longest read net 73.6 um | F1, `make check-regfile` |
+| RTL cycles against the model | every update, solution and beat | equal on all 12 cases | `make cycles` |
+| Core clock 800 MHz at SS, setup | met | -21.2 ps on 1 of 16,397 endpoints, from a nonzero memory's read data to a walker's window (miss; F1 -36.8 ps on 139) | C1 sign-off |
+| Fabric clock 400 MHz at SS, setup | met | no failing `hclk` endpoint | C1 sign-off |
+| Hold at FF, both modes, with 5 ps of margin | met | -6.9 ps on 1 endpoint, the write data of row-state bank 0 (miss; F1 -2.2 ps on 2) | C1 sign-off |
+| Slew | within Liberty | 6 pins over 320 ps, worst 377.7 ps, on the loader's bank write bus (miss; F1 362 pins) | C1 sign-off |
+| Clock trees | clock slew at most 60 ps at TT, port registers within 62.5 ps of the mean | met (F1 42 clock pins up to 125 ps, one port register 82 ps off) | C1 sign-off |
+| Scan shift at 100 MHz, 16 balanced chains | chains within one flop | 16 chains of 490 and 491, every chain shifts in simulation | C1 sign-off, `make check-floorplan`, `make scan-shift` |
+| Port budgets and drivers | as locked | constrained and timed | C1 sign-off |
+| Outline | 4:3 at 52% | 196.20 x 147.15 um (28,871 um2), 51.9% of the synthesized cells, 56.3% final, 94.0% with fill | C1, `make check-floorplan` |
+| Pin edges, macro places and orientations | as planned | met | C1, `make check-floorplan` |
+| M7 reserved for the top level | one third of the tracks, free in the LEF | 1,022 of 3,066 tracks in 16 bands cut around the supply stacks, no block wire or via in them, free in the abstract | C1, `make check-floorplan`, `make views` |
+| Signal layers M1 to M7, power on M8 and M9 | as planned | no signal wire above M7 | C1, `make check-floorplan` |
+| SLVT share | at most 25% of cells | 21.8% of 87,078 | C1, `make check-floorplan` |
+| Cells | at most 96,000 (plan 74,000) | 75,295 synthesized, 87,078 placed | C1 sign-off |
+| Register file | area, read slack and read net reported | 7,309 cells, 1,076 um2, worst read slack +66.4 ps, longest read net 70.2 um | C1, `make check-regfile` |
 | Readiness path | at most 12 cycles | 11 on every one of the 255 updated rows of the chain tile | `make cycles` |
-| Routing and layout decks | clean | 0 router violations, DRC and LVS pass | F1 sign-off |
-| Static IR drop | within 3% per rail | VDD 13.3%, VSS 3.2% (misses) | F1 sign-off |
-| Power on the workload | reported | 74.0 mW | F1 sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | `make ci`, F1 |
-| Coverage | 90% of lines and branches, from RTL freeze | 99.8% of lines, 99.5% of branches | `make ci`, F1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses in `signoff/pending` | F1 |
+| Routing and layout decks | clean | 0 router violations, LVS passes; the DRC deck marks five rules (miss, see below) | C1 sign-off |
+| Static IR drop | within 3% per rail | VDD 1.68% (11.8 mV), VSS 1.68% (11.8 mV), worst at the row-state banks (F1 13.3% and 3.2%) | C1 sign-off |
+| Power on the workload | reported | 54.1 mW from Liberty (internal 45.0, switching 7.7, leakage 1.4), with the locked 20 mW of the macros added for the drop (F1 53.9 and 20) | C1 sign-off |
+| Liberty views against the block | within 2 ps per port group and clock | SS view (setup) and FF view (hold) within 0.4 ps on every port group and clock | C1, `make check-timing-views` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | `make ci`, C1 |
+| Coverage | 90% of lines and branches, from RTL freeze | 99.8% of lines, 99.5% of branches | `make ci`, C1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses in `signoff/pending` | C1 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and review table; the reference model at
-3, 4 and 5 lanes; the full RTL, which passes every bench run bit for bit, matches the model's cycle
-of every update and solution and is frozen; mutants and coverage in CI; the flow from RTL to a
-routed, filled GDS with clean routing, DRC and LVS, and the hand-off views (GDS, LEF, Liberty at SS
-and FF, netlists, SPEF, SDC of each mode); the logic checks of sign-off on the final netlist
-(equivalence with the synthesized netlist and with the RTL, gate-level simulation, structure and
-crossings); and the project's own floorplan, scan shift, register-file, reset and readiness checks.
+Closed in run C1: static IR drop on both rails, clock slew and the port registers' skew, all of
+which failed in F1; LVS, equivalence with the synthesized netlist and with the RTL, gate-level
+simulation, structure, crossings, power, bench, coverage and mutants; the project's own floorplan,
+scan shift, register-file, reset, readiness and timing-view checks; and the hand-off views with
+`make handoff`. The specification, interface, integration notes and review table, the reference
+model and the frozen RTL are as before.
 
-Open: setup at SS (-36.8 ps), hold at FF (-2.2 ps), slew on 362 pins, clock slew on 42 clock pins
-and the skew of one port register, all of which need repair on the extracted routes, which the
-flow does not do yet; and the static VDD drop of 13.3% at the east edge, which needs a change to
-the power grid. The design is not signed off.
+Open, each in `signoff/pending` with its figure and cause:
+
+- setup at SS, -21.2 ps on one endpoint;
+- hold at FF, -6.9 ps on one endpoint, which needs a delay cell that the flow adds only before
+  routing, so its hold margin there must rise from 10 to about 20 ps;
+- slew on 6 pins of the loader's bank write bus;
+- DRC: five rules of the deck (corner-to-corner spacing on M2 and M3, V1 enclosure and spacing, M4
+  spacing) with markers in run C1's windows, where F1 passed every rule; the cause is not traced.
+
+The post-route stage repairs nothing: its threshold swaps met setup and slew on the extraction but
+left six nets open in the GDS, and repair with new cells needs the whole block routed again, which
+crashed the router when it kept the untouched wires. The recorded run gave SIGNOFF FAIL partly
+because the pending rows of F1's IR drop, clock slew and port skew no longer failed; they are
+removed now, and the DRC misses are added, so every known miss is on the list.
 
 The design is a single flat level, so its flat timing is the level's own timing.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. It is not signed off: its whole `signoff run`
+(run C1, with `--record`) gave SIGNOFF FAIL, so `signoff run --release` was not run. The release
+contains the frozen RTL, the flow that rebuilds run C1 from these files (`make signoff`, which
+redoes only the stages whose inputs changed), the hand-off views that `make handoff` collects with
+the sign-off record of the same GDS, and the documents in `doc/`. The items still open are those
+under "What is closed and what is open", with the figures of run C1.
 
 ## RTL freeze
 
