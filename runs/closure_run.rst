@@ -188,11 +188,25 @@ The groups that failed or were open::
     FAIL  clocks       16 of 19 items passed, 1920 s
             fail pending/slew/func/TT: nothing fails under the pending row kielder_sptrsv:clocks:slew/func/TT: remove the row
 
+The routing group failed too, on 12 of the router's own rules::
+
+    FAIL  routing      5 of 23 items passed, 2451 s
+            fail rules/Corner_Spacing/M2: 1245 ...
+            fail rules/Corner_Spacing/M3: 7627 ...
+            fail rules/Corner_Spacing/M4: 2023 ...
+
+The router's seventh iteration had reported no violation, so the check and the router disagree on
+the same database, and the markers agree in place with the deck's corner-to-corner markers. The
+verdict line was::
+
+    SIGNOFF FAIL kielder_sptrsv (not signed off): 22 passed; failed: routing, ir, drc, clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The IR and clock groups failed only on F1's pending rows, whose misses are gone; the rows are
 removed. The deck's markers are new against F1, which passed every rule on its own windows (the deck
 runs on 60 of the die's 300 windows). The V1 enclosure markers lie along the followpin rows, and
 the cause is not traced: C1's followpins are drawn as in F1, and its M5 and M8 grids and its routes
-differ. They are added to ``signoff/pending`` with the timing and slew misses.
+differ. The routing and deck misses are added to ``signoff/pending`` with the timing and slew misses. The
+run recorded its figures in ``runs/signoff.csv`` (power 74.1 mW, wire length 598,696 um).
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +232,9 @@ differ. They are added to ``signoff/pending`` with the timing and slew misses.
    * - IR drop, VDD / VSS
      - 13.3% / 3.2%
      - 1.68% / 1.68%
+   * - Routing rules
+     - 0 violations
+     - 11,026 violations of 12 rules
    * - DRC
      - pass
      - five rules marked

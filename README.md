@@ -19,8 +19,8 @@ over the memories and the east strip.
 The design is not signed off. The closure run (run C1, on the RTL frozen at commit fcc930e and the
 flow of commit 8723951) gave SIGNOFF FAIL in its whole `signoff run` of both modes. IR drop, clock slew and the port registers' skew, which failed in F1, now pass, as do LVS,
 equivalence, gate-level simulation and the project's own checks. Setup misses by 21.2 ps on one
-endpoint, hold by 6.9 ps on one endpoint, slew on 6 pins, and the layout deck finds markers of five
-rules that F1 passed.
+endpoint, hold by 6.9 ps on one endpoint, slew on 6 pins, and sign-off's routing check and layout
+deck find violations of router rules and deck rules that F1 passed.
 Every miss is listed in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -51,9 +51,9 @@ flow of commit 8723951. F1 is the first full pass in [runs/first_full_pass.rst](
 | Cells | at most 96,000 (plan 74,000) | 75,295 synthesized, 87,078 placed | C1 sign-off |
 | Register file | area, read slack and read net reported | 7,309 cells, 1,076 um2, worst read slack +66.4 ps, longest read net 70.2 um | C1, `make check-regfile` |
 | Readiness path | at most 12 cycles | 11 on every one of the 255 updated rows of the chain tile | `make cycles` |
-| Routing and layout decks | clean | 0 router violations, LVS passes; the DRC deck marks five rules (miss, see below) | C1 sign-off |
+| Routing and layout decks | clean | LVS passes; sign-off's routing check finds 11,026 violations of 12 router rules, mostly corner spacing on M2 to M4, though the router's last iteration reported none, and the DRC deck marks five rules (misses, see below) | C1 sign-off |
 | Static IR drop | within 3% per rail | VDD 1.68% (11.8 mV), VSS 1.68% (11.8 mV), worst at the row-state banks (F1 13.3% and 3.2%) | C1 sign-off |
-| Power on the workload | reported | 54.1 mW from Liberty (internal 45.0, switching 7.7, leakage 1.4), with the locked 20 mW of the macros added for the drop (F1 53.9 and 20) | C1 sign-off |
+| Power on the workload | reported | 74.1 mW (F1 74.0) | C1 sign-off |
 | Liberty views against the block | within 2 ps per port group and clock | SS view (setup) and FF view (hold) within 0.4 ps on every port group and clock | C1, `make check-timing-views` |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | `make ci`, C1 |
 | Coverage | 90% of lines and branches, from RTL freeze | 99.8% of lines, 99.5% of branches | `make ci`, C1 |
@@ -74,8 +74,10 @@ Open, each in `signoff/pending` with its figure and cause:
 - hold at FF, -6.9 ps on one endpoint, which needs a delay cell that the flow adds only before
   routing, so its hold margin there must rise from 10 to about 20 ps;
 - slew on 6 pins of the loader's bank write bus;
-- DRC: five rules of the deck (corner-to-corner spacing on M2 and M3, V1 enclosure and spacing, M4
-  spacing) with markers in run C1's windows, where F1 passed every rule; the cause is not traced.
+- routing rules and DRC: sign-off's check of the routed database finds 11,026 violations of 12
+  router rules (7,627 corner-spacing violations on M3 alone), although the router's last iteration
+  reported none, and the deck marks five rules (corner-to-corner spacing on M2 and M3, V1 enclosure
+  and spacing, M4 spacing) in run C1's windows; F1 passed both, and the cause is not traced.
 
 The post-route stage repairs nothing: its threshold swaps met setup and slew on the extraction but
 left six nets open in the GDS, and repair with new cells needs the whole block routed again, which
