@@ -14,7 +14,7 @@ RESULTS := $(BUILD)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 KEYS := $(BUILD)/keys
-export DESIGN RESULTS REPORTS THREADS RTL_FILES SYNTH_ABC SYNTH_ARGS SYNTH_PERIOD_PS
+export DESIGN RESULTS REPORTS LOGS THREADS RTL_FILES SYNTH_ABC SYNTH_ARGS SYNTH_PERIOD_PS
 
 OPENROAD := openroad -exit -no_splash -no_init -threads $(THREADS)
 SDC := constraints/func.sdc constraints/shift.sdc
@@ -27,7 +27,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(REPORTS)/3_place.timing
 cts: $(REPORTS)/4_cts.timing $(REPORTS)/4_cts_clocks.txt
 route: $(REPORTS)/5_1_grt.timing $(RESULTS)/5_2_route.odb
-eco: $(RESULTS)/5_3_eco.odb
+eco: $(RESULTS)/5_3_eco.odb $(REPORTS)/5_3_eco_extracted.txt
 final: $(RESULTS)/6_final.odb
 
 # input keys
@@ -64,8 +64,15 @@ $(eval $(call stage,4_cts.odb,3_place.odb,4_cts,flow/cts.tcl constraints/func.sd
 $(eval $(call stage,5_1_grt.odb,4_cts.odb,5_1_grt,flow/global_route.tcl constraints/func.sdc))
 $(eval $(call stage,5_1_grt_shift.odb,5_1_grt.odb,5_1_grt_shift,flow/global_route_shift.tcl constraints/shift.sdc))
 $(eval $(call stage,5_2_route.odb,5_1_grt_shift.odb,5_2_route,flow/detail_route.tcl))
-$(eval $(call stage,5_3_eco.odb,5_2_route.odb,5_3_eco,flow/eco.tcl $(SDC)))
+$(eval $(call stage,5_3_eco_placed.odb,5_2_route.odb,5_3_eco,flow/eco.tcl constraints/func.sdc))
+$(RESULTS)/5_3_eco_placed.odb: $(RESULTS)/5_2_route.spef
+$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_3_eco_placed.odb $(call key,5_3_eco_route,flow/setup.tcl flow/eco_route.tcl flow/eco_route.sh)
+	OPENROAD="$(OPENROAD)" flow/eco_route.sh
 $(eval $(call stage,6_final.odb,5_3_eco.odb,6_final,flow/final.tcl))
+
+# extraction of a routed stage with the kit's rules, and its timing, in a session that writes no database
+$(RESULTS)/%.spef $(REPORTS)/%_extracted.txt: $(RESULTS)/%.odb $(call key,extract,flow/setup.tcl flow/extract.tcl constraints/func.sdc)
+	EXTRACT_STAGE=$* EXTRACT_SPEF=$(RESULTS)/$*.spef $(OPENROAD) -log $(LOGS)/$*_extract.log flow/extract.tcl
 
 include flow/views.mk
 

@@ -32,8 +32,7 @@ $(RESULTS)/$(VIEWS_STAGE).gds: $(RESULTS)/$(VIEWS_STAGE).def $(RESULTS)/$(VIEWS_
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(STREAM_LEF) --gds $(STREAM_GDS) --out $@ \
 	  > $(LOGS)/$(VIEWS_STAGE)_gds.log 2>&1; status=$$?; tail -n 20 $(LOGS)/$(VIEWS_STAGE)_gds.log; exit $$status
 
-$(RESULTS)/$(VIEWS_STAGE).spef: $(VIEWS_DB) $(call key,spef,flow/setup.tcl flow/views_spef.tcl)
-	$(OPENROAD) -log $(LOGS)/$(VIEWS_STAGE)_spef.log flow/views_spef.tcl
+# the SPEF comes from the extraction rule of the Makefile (flow/extract.tcl)
 
 # constraints of each mode as read on the final layout, port budgets resolved
 $(RESULTS)/$(VIEWS_STAGE)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) $(KEYS)/sdc_%.key
