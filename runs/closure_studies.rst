@@ -174,6 +174,11 @@ open at two of the swapped cells (see "Closure run"). The pin shapes of the flav
 their LEFs, and the cause was not found in the time. The stage now extracts, reports and passes the
 routed block on unchanged, and every post-route repair it tried is listed above with its failure.
 
+Two causes were found later, in "Second closure run": the forms of the stage above extracted and
+wrote their database in one session, and extraction drops the router's patches; and a change of cell
+in a global router session takes the wires off that cell's nets, which the threshold-swap form never
+routed again. The stage of run C2 extracts in a session of its own and routes every changed net.
+
 Timing views (run V1)
 ---------------------
 

@@ -2,10 +2,10 @@ Runs
 ====
 
 Every run that decided something, with the stage it reached. Timing of the placement runs is setup
-and hold at SS in ``func`` with ideal clocks and placement parasitics; that of F1 is sign-off's,
-setup at SS and hold at FF on the extracted routes. Area is the die area with, in brackets, the
-standard-cell area including taps. Overflow and DRC counts exist only from global and detailed
-routing.
+and hold at SS in ``func`` with ideal clocks and placement parasitics; that of F1, C1 and C2 is
+sign-off's, setup at SS and hold at FF on the extracted routes. Area is the die area with, in
+brackets, the standard-cell area including taps. Overflow and DRC counts exist only from global and
+detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +120,16 @@ routing.
      - 0
      - 28,871
      - Closure run
+   * - C2
+     - fcc930e
+     - GDS, views and whole sign-off
+     - +8.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 28,871
+     - Second closure run
 
 The model's throughput at 3, 4 and 5 lanes is recorded in "Reference model throughput at 3, 4 and 5
 lanes".
