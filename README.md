@@ -10,91 +10,81 @@ scale each ready row by its reciprocal diagonal.
 The block is `kielder_sptrsv`, one flat level on ASAP7 with nine SRAM macros, at 800 MHz on
 `core_clk` and 400 MHz on `hclk`.
 
-![Routed layout](runs/c1_layout.png)
+![Routed layout](runs/c2_layout.png)
 
-The routed block (run C1): nonzero memories in the south-west, row-state banks in the south-east,
+The routed block (run C2): nonzero memories in the south-west, row-state banks in the south-east,
 column tables and ready queue on the north edge, and the M7 bands reserved for the top level shaded
 over the memories and the east strip.
 
-The design is not signed off. The closure run (run C1, on the RTL frozen at commit fcc930e and the
-flow of commit 8723951) gave SIGNOFF FAIL in its whole `signoff run` of both modes. IR drop, clock slew and the port registers' skew, which failed in F1, now pass, as do LVS,
-equivalence, gate-level simulation and the project's own checks. Setup misses by 21.2 ps on one
-endpoint, hold by 6.9 ps on one endpoint, slew on 6 pins, and sign-off's routing check and layout
-deck find violations of router rules and deck rules that F1 passed.
-Every miss is listed in `signoff/pending` with its figure and cause.
+The block is signed off. The second closure run (run C2, on the RTL frozen at commit fcc930e and the
+flow of commit ae00d1e) gave SIGNOFF PASS in its whole `signoff run` of both modes, with
+`signoff/pending` empty, and the project's own checks pass on its final database. Setup at SS has
++8.0 ps of slack and hold at FF +5.7 ps in both modes.
 
 ## Targets and results
 
-Figures come from the runs named, all on the RTL of commit fcc930e. C1 is the closure run in
-[runs/closure_run.rst](runs/closure_run.rst), judged by `signoff run` (figures in
+Figures come from the runs named, all on the RTL of commit fcc930e. C2 is the second closure run in
+[runs/closure_run_2.rst](runs/closure_run_2.rst), judged by `signoff run` (figures in
 [runs/signoff.csv](runs/signoff.csv)) and the project's own checks on its final database, with the
-flow of commit 8723951. F1 is the first full pass in [runs/first_full_pass.rst](runs/first_full_pass.rst).
-"make ci" is the CI run of the commit that carries this README.
+flow of commit ae00d1e. C1 is the first closure run in [runs/closure_run.rst](runs/closure_run.rst)
+and F1 the first full pass in [runs/first_full_pass.rst](runs/first_full_pass.rst). "make ci" is
+the CI run of the commit that carries this README.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput on the workload tile | at least 2,600 updates per 1,000 cycles (2.6 a cycle) | 2,805 | bench run `workload`, `make ci`, C1 |
+| Throughput on the workload tile | at least 2,600 updates per 1,000 cycles (2.6 a cycle) | 2,805 | bench run `workload`, `make ci`, C2 |
 | Model throughput at 4 lanes | at least 2,800 | 2,805 (730 cycles) | [runs/model_lanes.rst](runs/model_lanes.rst) |
 | RTL cycles against the model | every update, solution and beat | equal on all 12 cases | `make cycles` |
-| Core clock 800 MHz at SS, setup | met | -21.2 ps on 1 of 16,397 endpoints, from a nonzero memory's read data to a walker's window (miss; F1 -36.8 ps on 139) | C1 sign-off |
-| Fabric clock 400 MHz at SS, setup | met | no failing `hclk` endpoint | C1 sign-off |
-| Hold at FF, both modes, with 5 ps of margin | met | -6.9 ps on 1 endpoint, the write data of row-state bank 0 (miss; F1 -2.2 ps on 2) | C1 sign-off |
-| Slew | within Liberty | 6 pins over 320 ps, worst 377.7 ps, on the loader's bank write bus (miss; F1 362 pins) | C1 sign-off |
-| Clock trees | clock slew at most 60 ps at TT, port registers within 62.5 ps of the mean | met (F1 42 clock pins up to 125 ps, one port register 82 ps off) | C1 sign-off |
-| Scan shift at 100 MHz, 16 balanced chains | chains within one flop | 16 chains of 490 and 491, every chain shifts in simulation | C1 sign-off, `make check-floorplan`, `make scan-shift` |
-| Port budgets and drivers | as locked | constrained and timed | C1 sign-off |
-| Outline | 4:3 at 52% | 196.20 x 147.15 um (28,871 um2), 51.9% of the synthesized cells, 56.3% final, 94.0% with fill | C1, `make check-floorplan` |
-| Pin edges, macro places and orientations | as planned | met | C1, `make check-floorplan` |
-| M7 reserved for the top level | one third of the tracks, free in the LEF | 1,022 of 3,066 tracks in 16 bands cut around the supply stacks, no block wire or via in them, free in the abstract | C1, `make check-floorplan`, `make views` |
-| Signal layers M1 to M7, power on M8 and M9 | as planned | no signal wire above M7 | C1, `make check-floorplan` |
-| SLVT share | at most 25% of cells | 21.8% of 87,078 | C1, `make check-floorplan` |
-| Cells | at most 96,000 (plan 74,000) | 75,295 synthesized, 87,078 placed | C1 sign-off |
-| Register file | area, read slack and read net reported | 7,309 cells, 1,076 um2, worst read slack +66.4 ps, longest read net 70.2 um | C1, `make check-regfile` |
+| Core clock 800 MHz at SS, setup | met | +8.0 ps worst slack (C1 -21.2 ps on 1 endpoint, F1 -36.8 ps on 139) | C2 sign-off |
+| Fabric clock 400 MHz at SS, setup | met | no failing `hclk` endpoint | C2 sign-off |
+| Hold at FF, both modes, with 5 ps of margin | met | +5.7 ps in `func` and in `shift` (C1 -6.9 ps on 1 endpoint, F1 -2.2 ps on 2) | C2 sign-off |
+| Slew | within Liberty | no pin over the limit (C1 6 pins, F1 362) | C2 sign-off |
+| Clock trees | clock slew at most 60 ps at TT, port registers within 62.5 ps of the mean | met (F1 42 clock pins up to 125 ps, one port register 82 ps off) | C2 sign-off |
+| Scan shift at 100 MHz, 16 balanced chains | chains within one flop | 16 chains of 490 and 491, every chain shifts in simulation | C2 sign-off, `make check-floorplan`, `make scan-shift` |
+| Port budgets and drivers | as locked | constrained and timed | C2 sign-off |
+| Outline | 4:3 at 52% | 196.20 x 147.15 um (28,871 um2), 52.0% of the synthesized cells, 56.3% final, 94.0% with fill | C2, `make check-floorplan` |
+| Pin edges, macro places and orientations | as planned | met | C2, `make check-floorplan` |
+| M7 reserved for the top level | one third of the tracks, free in the LEF | 1,022 of 3,066 tracks in 16 bands cut around the supply stacks, no block wire or via in them, free in the abstract | C2, `make check-floorplan`, `make views` |
+| Signal layers M1 to M7, power on M8 and M9 | as planned | no signal wire above M7 | C2, `make check-floorplan` |
+| SLVT share | at most 25% of cells | 21.8% of 87,097 | C2, `make check-floorplan` |
+| Cells | at most 96,000 (plan 74,000) | 75,295 synthesized, 87,097 placed | C2 sign-off, `make check-floorplan` |
+| Register file | area, read slack and read net reported | 7,309 cells, 1,076 um2, worst read slack +66.4 ps, longest read net 70.2 um | C2, `make check-regfile` |
 | Readiness path | at most 12 cycles | 11 on every one of the 255 updated rows of the chain tile | `make cycles` |
-| Routing and layout decks | clean | LVS passes; sign-off's routing check finds 11,026 violations of 12 router rules, mostly corner spacing on M2 to M4, though the router's last iteration reported none, and the DRC deck marks five rules (misses, see below) | C1 sign-off |
-| Static IR drop | within 3% per rail | VDD 1.68% (11.8 mV), VSS 1.68% (11.8 mV), worst at the row-state banks (F1 13.3% and 3.2%) | C1 sign-off |
-| Power on the workload | reported | 74.1 mW (F1 74.0) | C1 sign-off |
-| Liberty views against the block | within 2 ps per port group and clock | SS view (setup) and FF view (hold) within 0.4 ps on every port group and clock | C1, `make check-timing-views` |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | `make ci`, C1 |
-| Coverage | 90% of lines and branches, from RTL freeze | 99.8% of lines, 99.5% of branches | `make ci`, C1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses in `signoff/pending` | C1 |
+| Routing and layout decks | clean | sign-off's routing check, LVS and the DRC deck on its 60 windows pass (C1 failed the routing check and five deck rules, see "Second closure run") | C2 sign-off |
+| Static IR drop | within 3% per rail | VDD 1.68% (11.8 mV), VSS 1.68% (11.8 mV), worst at the row-state banks (F1 13.3% and 3.2%) | C2 sign-off |
+| Power on the workload | reported | 74.1 mW (F1 74.0) | C2 sign-off |
+| Liberty views against the block | within 2 ps per port group and clock | SS view (setup) and FF view (hold) within 0.4 ps on every port group and clock | C2, `make check-timing-views` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | `make ci`, C2 |
+| Coverage | 90% of lines and branches, from RTL freeze | 99.8% of lines, 99.5% of branches | `make ci`, C2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, `signoff/pending` empty | C2 |
 
 ## What is closed and what is open
 
-Closed in run C1: static IR drop on both rails, clock slew and the port registers' skew, all of
-which failed in F1; LVS, equivalence with the synthesized netlist and with the RTL, gate-level
-simulation, structure, crossings, power, bench, coverage and mutants; the project's own floorplan,
-scan shift, register-file, reset, readiness and timing-view checks; and the hand-off views with
-`make handoff`. The specification, interface, integration notes and review table, the reference
-model and the frozen RTL are as before.
+Closed in run C2: setup, hold in both modes with the 5 ps margin, slew, sign-off's routing check and
+the DRC deck, all of which missed in run C1. Static IR drop on both rails, clock slew and the port
+registers' skew, which missed in F1, stay closed, as do LVS, equivalence with the synthesized
+netlist and with the RTL, gate-level simulation, structure, crossings, power, bench, coverage and
+mutants, the project's own floorplan, scan shift, register-file, reset, readiness and timing-view
+checks, and the hand-off views with `make handoff`.
 
-Open, each in `signoff/pending` with its figure and cause:
+C1's routing and deck misses came from its post-route stage, which extracted the routes and wrote
+the database in one session; extraction drops the router's patches. The stage now extracts in a
+session of its own, repairs setup and slew by threshold swaps and hold by delay buffers on the
+extracted routes, and routes the changed nets again (see "Second closure run").
 
-- setup at SS, -21.2 ps on one endpoint;
-- hold at FF, -6.9 ps on one endpoint, which needs a delay cell that the flow adds only before
-  routing, so its hold margin there must rise from 10 to about 20 ps;
-- slew on 6 pins of the loader's bank write bus;
-- routing rules and DRC: sign-off's check of the routed database finds 11,026 violations of 12
-  router rules (7,627 corner-spacing violations on M3 alone), although the router's last iteration
-  reported none, and the deck marks five rules (corner-to-corner spacing on M2 and M3, V1 enclosure
-  and spacing, M4 spacing) in run C1's windows; F1 passed both, and the cause is not traced.
-
-The post-route stage repairs nothing: its threshold swaps met setup and slew on the extraction but
-left six nets open in the GDS, and repair with new cells needs the whole block routed again, which
-crashed the router when it kept the untouched wires. The recorded run gave SIGNOFF FAIL partly
-because the pending rows of F1's IR drop, clock slew and port skew no longer failed; they are
-removed now, and the DRC misses are added, so every known miss is on the list.
+Nothing is open in `signoff/pending`. The hold margin at FF is +5.7 ps against the 5 ps asked for,
+on a scan path from update lane 3's `d3_sum[11]` register to the scan input of a solve lane 0
+multiplier register, timed in both modes. A top level whose flat timing adds more than 0.7 ps of
+pessimism on that path must look at it again.
 
 The design is a single flat level, so its flat timing is the level's own timing.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. It is not signed off: its whole `signoff run`
-(run C1, with `--record`) gave SIGNOFF FAIL, so `signoff run --release` was not run. The release
-contains the frozen RTL, the flow that rebuilds run C1 from these files (`make signoff`, which
+Release 1.0 is not yet cut, and `signoff run --release` has not been run on run C2. The release is
+to contain the frozen RTL, the flow that rebuilds the block from these files (`make signoff`, which
 redoes only the stages whose inputs changed), the hand-off views that `make handoff` collects with
-the sign-off record of the same GDS, and the documents in `doc/`. The items still open are those
-under "What is closed and what is open", with the figures of run C1.
+the sign-off record of the same GDS, and the documents in `doc/`.
 
 ## RTL freeze
 
@@ -120,7 +110,16 @@ Known weaknesses:
   their LEF pins.
 - The flow's timing before routing was 30 to 40 ps more optimistic than sign-off's on the extracted
   routes in run F1. The wire model is now fitted to F1's extraction, and about 6 ps of per-net
-  spread (one standard deviation) remains, which the repair margins cover.
+  spread (one standard deviation) remains, which the repair margins cover. In run C2 the global
+  routes still read +0.4 ps of setup where the extraction read -21.2 ps on one endpoint, and +4.2
+  ps of hold where it read -6.9 ps, and the post-route stage closed both.
+- Sign-off's DRC deck ran on 60 of the die's 300 windows, the draw that `signoff run` makes by
+  default; the other 240 windows were not checked by the deck in run C2, though the router's own
+  rules were checked over the whole die.
+- Routing the post-route stage's changes stopped once in run C2 on a pin that the router found with
+  no access point (DRT-1231), which aborts the router's process. `flow/eco_route.sh` then routes
+  that pin's net again from its global route in a new session, which cost one extra round of about
+  five minutes.
 
 ## Building and testing
 
@@ -141,7 +140,7 @@ targets:
 | `make place` | Floorplan, power grid, placement and setup repair, with timing in both modes |
 | `make cts` | Clock trees, then setup and hold repair against the propagated clocks |
 | `make route` | Global route (stops on any overflow), shift-mode hold repair, fill and detailed route |
-| `make eco` | Post-route repair on the extracted routes: a block that meets its targets keeps its routes, then threshold swaps alone, then full repair and routing again |
+| `make eco` | Post-route repair on the routed block: extraction in a session of its own (`flow/extract.tcl`), threshold swaps for setup and slew, hold buffers, and detailed routing of the changed nets (`flow/eco_route.sh`), then extraction and timing of the result in `5_3_eco_extracted.txt`; a block that meets its targets keeps its routes |
 | `make final` | The final database `6_final.odb` |
 | `make views` | GDS, netlists, SPEF, SDC of each mode, Liberty at SS (for setup) and FF (for hold) and the LEF abstract, with the check that the abstract leaves the M7 bands free |
 | `make handoff` | The views with the sign-off record of the same GDS, in `build/kielder_sptrsv/handoff` with a manifest of hashes and the commit |
