@@ -241,3 +241,6 @@ run recorded its figures in ``runs/signoff.csv`` (power 74.1 mW, wire length 598
    * - LVS
      - pass
      - pass
+
+The cause of C1's routing and deck misses, and the likely cause of the opens at its swapped cells,
+were found later, and run C2 closed every miss of this run (see "Second closure run").
