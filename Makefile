@@ -1,6 +1,8 @@
 DESIGN := kielder_sptrsv
 BUILD ?= build/$(DESIGN)
-THREADS ?= 4
+# the release figures come from 10 threads; placement, the clock tree and routing give another
+# layout at another count, so the count is in the keys of every physical stage
+THREADS ?= 10
 
 # synthesis choices
 SYNTH_ABC ?= deep
@@ -16,7 +18,10 @@ LOGS := $(BUILD)/logs
 KEYS := $(BUILD)/keys
 export DESIGN RESULTS REPORTS LOGS THREADS RTL_FILES SYNTH_ABC SYNTH_ARGS SYNTH_PERIOD_PS
 
-OPENROAD := openroad -exit -no_splash -no_init -threads $(THREADS)
+# each tool session appends its wall time in seconds, its peak memory in KB and its command to the
+# build's resource log
+RESOURCES = /usr/bin/time -a -o $(LOGS)/resources.csv -f %e,%M,%C
+OPENROAD := $(RESOURCES) openroad -exit -no_splash -no_init -threads $(THREADS)
 SDC := constraints/func.sdc constraints/shift.sdc
 
 .DELETE_ON_ERROR:
@@ -48,11 +53,11 @@ $(REPORTS) $(LOGS):
 	mkdir -p $@
 
 $(RESULTS)/1_synth.v: $(call key,1_synth,$(RTL_FILES) flow/synth.tcl,SYNTH_ABC SYNTH_ARGS SYNTH_PERIOD_PS) | $(REPORTS) $(LOGS)
-	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	$(RESOURCES) yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 
 # database, database read, log, script and its other inputs
 define stage
-$(RESULTS)/$(1): $(RESULTS)/$(2) $(call key,$(basename $(1)),flow/setup.tcl $(4)) | $(REPORTS) $(LOGS)
+$(RESULTS)/$(1): $(RESULTS)/$(2) $(call key,$(basename $(1)),flow/setup.tcl $(4),THREADS) | $(REPORTS) $(LOGS)
 	$$(OPENROAD) -log $$(LOGS)/$(3).log $(firstword $(4))
 endef
 
@@ -64,10 +69,12 @@ $(eval $(call stage,4_cts.odb,3_place.odb,4_cts,flow/cts.tcl constraints/func.sd
 $(eval $(call stage,5_1_grt.odb,4_cts.odb,5_1_grt,flow/global_route.tcl constraints/func.sdc))
 $(eval $(call stage,5_1_grt_shift.odb,5_1_grt.odb,5_1_grt_shift,flow/global_route_shift.tcl constraints/shift.sdc))
 $(eval $(call stage,5_2_route.odb,5_1_grt_shift.odb,5_2_route,flow/detail_route.tcl))
-$(eval $(call stage,5_3_eco_placed.odb,5_2_route.odb,5_3_eco,flow/eco.tcl constraints/func.sdc))
-$(RESULTS)/5_3_eco_placed.odb: $(RESULTS)/5_2_route.spef
-$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_3_eco_placed.odb $(call key,5_3_eco_route,flow/setup.tcl flow/eco_route.tcl flow/eco_route.sh)
-	OPENROAD="$(OPENROAD)" flow/eco_route.sh
+# post-route repair in rounds, each on the extraction of the last routed database, until one meets
+# the stage's bars
+$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.spef $(REPORTS)/5_3_eco_extracted.txt &: \
+    $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef $(call key,5_3_eco,flow/setup.tcl flow/eco.sh flow/eco.tcl \
+    flow/eco_route.sh flow/eco_route.tcl flow/eco_bars.sh flow/extract.tcl constraints/func.sdc,THREADS) | $(REPORTS) $(LOGS)
+	OPENROAD="$(OPENROAD)" flow/eco.sh
 $(eval $(call stage,6_final.odb,5_3_eco.odb,6_final,flow/final.tcl))
 
 # extraction of a routed stage with the kit's rules, and its timing, in a session that writes no database
@@ -137,19 +144,22 @@ verdict = tail -n 1 $(1) | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)( |$$)' || { ec
 # sign-off of the level, rebuilt from the committed files, outside continuous integration
 # the project's own checks cover what the sign-off command does not measure
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-run signoff-checks signoff-check-floorplan
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) > build/signoff.log 2>&1 || true
-	tail -n 40 build/signoff.log
-	$(MAKE) -k signoff-checks; status=$$?; $(call verdict,build/signoff.log); exit $$status
+	$(MAKE) -k -j 2 signoff-run signoff-checks; status=$$?; \
+	  tail -n 40 build/signoff.log; $(call verdict,build/signoff.log); exit $$status
 
-signoff-checks: $(RESULTS)/6_final.odb
+signoff-run: views
+	mkdir -p $(LOGS)
+	$(RESOURCES) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) > build/signoff.log 2>&1 || true
+
+# the project's checks read the final database and views, and run beside the sign-off run
+signoff-checks: $(RESULTS)/6_final.odb views
+	$(MAKE) -k -j 3 signoff-check-floorplan check-regfile scan-shift $(REPORTS)/6_final_clocks.txt \
+	  check-timing-views cycles reset-x
+
+signoff-check-floorplan:
 	$(MAKE) check-floorplan PLACED=6_final
-	$(MAKE) check-regfile
-	$(MAKE) scan-shift
-	$(MAKE) $(REPORTS)/6_final_clocks.txt
-	$(MAKE) check-timing-views
-	$(MAKE) cycles reset-x
 
 # continuous integration
 CI := build/ci
@@ -184,6 +194,7 @@ include tests/check_timing_views.mk
 
 ci-checks:
 	$(MAKE) cycles reset-x CYCLES_BUILD=$(CI)/cycles RESET_X_BUILD=$(CI)/reset_x
+	tests/eco_bars.sh $(CI)/eco_bars
 
 # every chain shifted through the netlist of the legalized placement
 ci-scan: ci-flow

@@ -1,17 +1,25 @@
-# post-route repair on the extracted routes of the routed database
+# one round of post-route repair on the extracted routes of a routed database
+# ECO_INPUT names the routed database and its parasitics (5_2_route in the first round, the last
+# round's result after it), ECO_OUTPUT the round; flow/eco.sh runs the rounds
 # the parasitics come from flow/extract.tcl, run in a session of its own, because extraction drops the
 # router's patches from the database in memory
-set input 5_2_route.odb
+set input $::env(ECO_INPUT).odb
+set output $::env(ECO_OUTPUT)
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+set spef $results/$::env(ECO_INPUT).spef
 foreach corner $corners {
-  read_spef -corner $corner $results/5_2_route.spef
+  read_spef -corner $corner $spef
 }
 
 # hold is repaired to this margin at FF, so that a top level's flat timing keeps at least 5 ps
-set hold_margin 8
+# ECO_HOLD_MARGIN sets another margin in ps only to try the stage's later rounds, which a margin under
+# the bar's 5 ps makes the first round miss
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 proc report_eco {label} {
   puts [format "eco %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, slew %d, capacitance %d" $label \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
@@ -20,20 +28,18 @@ proc report_eco {label} {
 }
 report_eco before
 
-# a block that meets setup, hold, slew and capacitance on its extraction goes through unchanged
+# a block that meets setup, hold, slew and capacitance on its extraction goes through unchanged, with
+# its routes; flow/eco_route.tcl then finds no net to route
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 5e-12
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-  puts "eco: nothing to repair"
-  set unrouted [unrouted_nets $block]
-if {[llength $unrouted]} {
-  error "eco: [llength $unrouted] nets left without wires: [lrange $unrouted 0 19]"
-}
-write_db $results/5_3_eco.odb
+  puts "eco: nothing to repair, $::env(ECO_INPUT) goes through unchanged"
+  set out [open $reports/${output}_changes.txt w]
+  close $out
+  write_db $results/${output}_placed.odb
   exit
 }
 
 # each instance's master and the net on each of its pins, before any change
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   set pins {}
@@ -74,6 +80,15 @@ remove_fillers
 # a master swap outside a global router session crashes the tool
 global_route -start_incremental
 
+# placement estimates, then the extraction over them: a net that repair makes or changes is estimated
+# again from its pins' places, while every other net keeps its extracted parasitics; the estimates
+# follow the changes above, which the estimator would otherwise refuse (EST-0104)
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+report_eco "on the extraction with estimates for changed nets"
+
 # setup by threshold swaps, which keep each cell's outline and pins and so its routes
 repair_timing -setup -setup_margin 5 -sequence "vt_swap" -max_passes 200
 report_eco "after setup swaps"
@@ -101,7 +116,7 @@ foreach line [split $violators "\n"] {
 puts "eco: $slew_swaps threshold swaps for slew"
 report_eco "after slew swaps"
 
-# hold by delay buffers on the short paths; their new nets carry no parasitics until the next
+# hold by delay buffers on the short paths; their new nets carry placement estimates until the next
 # extraction, which the margin covers
 repair_timing -hold -hold_margin [expr {$hold_margin}] -setup_margin 0
 report_eco "after hold repair"
@@ -162,7 +177,7 @@ foreach inst $added {
   lappend changes [format "add %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
     {*}[lmap v [$inst getLocation] { expr {$v / 1000.0} }]]
 }
-set out [open $reports/5_3_eco_changes.txt w]
+set out [open $reports/${output}_changes.txt w]
 puts $out [join $changes "\n"]
 close $out
 
@@ -198,4 +213,4 @@ check_supplies
 
 # the changed nets lost their wires with the changes, and flow/eco_route.sh routes them in sessions
 # of its own
-write_db $results/5_3_eco_placed.odb
+write_db $results/${output}_placed.odb

@@ -1,7 +1,8 @@
-# detailed routing of the nets that the post-route stage changed, with every other wire kept
+# detailed routing of the nets that a round of post-route repair changed, with every other wire kept
+# ECO_OUTPUT names the round: its placed database is read and its routed one written
 # ECO_REROUTE_PINS names pins on which an earlier round stopped with no access point; their nets'
 # wires go, and those nets are routed again from their global routes
-set input 5_3_eco_placed.odb
+set input $::env(ECO_OUTPUT)_placed.odb
 source flow/setup.tcl
 set block [ord::get_db_block]
 
@@ -32,10 +33,10 @@ puts "eco route: [llength $unrouted] nets without wires: [lrange $unrouted 0 99]
 
 # a block that the stage did not change goes through with the router's wires as they were
 if {[llength $unrouted]} {
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $reports/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
   set unrouted [unrouted_nets $block]
   if {[llength $unrouted]} {
     error "eco route: [llength $unrouted] nets left without wires: [lrange $unrouted 0 19]"
   }
 }
-write_db $results/5_3_eco.odb
+write_db $results/$::env(ECO_OUTPUT).odb
