@@ -1101,8 +1101,9 @@ Power
 ~~~~~
 
 Macro power for the IR-drop analysis is 20 mW in total (two 4 mW, five 2 mW and two 1 mW macros).
-Sign-off adds each macro's Liberty power to it, which makes a row-state bank 6.45 mW and the whole
-block 74.0 mW on the workload run (run F1). At 0.7 V that is 106 mA, and the 3% limit is 21 mV.
+Sign-off adds each macro's Liberty power to it, which made a row-state bank 6.45 mW in run F1, and
+makes the whole block 74.1 mW on the workload run (run R1, the release run; 74.0 mW in run F1). At
+0.7 V that is 106 mA, and the 3% limit is 21 mV.
 
 The macros bound the grid. A row-state bank draws 9.2 mA, all of it through the stacks on its
 1.4 um pin strip: two strap pairs crossing an M8 strap every 5.4 um give six stacks a rail over its

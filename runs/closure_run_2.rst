@@ -11,7 +11,7 @@ threads::
     make eco final views THREADS=12
     make signoff THREADS=12
 
-Cause of run C1's routing and deck misses (study R1)
+Cause of run C1's routing and deck misses (study Q1)
 ----------------------------------------------------
 
 Run C1's detailed router reported no violation after its seventh iteration, yet sign-off's check of
@@ -108,7 +108,8 @@ The stage was split in two after its first attempt, when the abort showed that r
 session of its own. The ``make eco`` after that split ran the extraction of the routed block again,
 although the routed database and the extraction's key were unchanged; the cause was not found.
 Afterwards, make's debug output (``make -d -n final views``) over the kept build found no stage to
-redo, and the second ``make signoff`` below ran only the sign-off run and the project's checks.
+redo, and the second ``make signoff`` below ran only the sign-off run and the project's checks. The
+record "Release run" gives what was tried since.
 
 Hold came out 2.4 ps below the repair's 8 ps margin, because the nets of the new buffers were timed
 without parasitics during repair; it stays above the 5 ps that the top level needs.

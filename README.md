@@ -10,81 +10,110 @@ scale each ready row by its reciprocal diagonal.
 The block is `kielder_sptrsv`, one flat level on ASAP7 with nine SRAM macros, at 800 MHz on
 `core_clk` and 400 MHz on `hclk`.
 
-![Routed layout](runs/c2_layout.png)
+![Routed layout](runs/r1_layout.png)
 
-The routed block (run C2): nonzero memories in the south-west, row-state banks in the south-east,
-column tables and ready queue on the north edge, and the M7 bands reserved for the top level shaded
-over the memories and the east strip.
+The routed block of release 1.0 (run R1): nonzero memories in the south-west, row-state banks in
+the south-east, column tables and ready queue on the north edge, and the M7 bands reserved for the
+top level shaded over the memories and the east strip.
 
-The block is signed off. The second closure run (run C2, on the RTL frozen at commit fcc930e and the
-flow of commit ae00d1e) gave SIGNOFF PASS in its whole `signoff run` of both modes, with
-`signoff/pending` empty, and the project's own checks pass on its final database. Setup at SS has
-+8.0 ps of slack and hold at FF +5.7 ps in both modes.
+The block is signed off, and release 1.0 is cut. The release run (run R1) built the block from
+empty with one `make signoff` of commit e39a60f, the release commit, on the RTL frozen at commit
+fcc930e. It gave SIGNOFF PASS in its whole `signoff run` of both modes with `signoff/pending`
+empty, the project's own checks passed, and `signoff run --release` on the same build gave SIGNOFF
+PASS. Setup at SS has +7.5 ps of slack and hold at FF +7.9 ps in both modes.
 
 ## Targets and results
 
-Figures come from the runs named, all on the RTL of commit fcc930e. C2 is the second closure run in
-[runs/closure_run_2.rst](runs/closure_run_2.rst), judged by `signoff run` (figures in
-[runs/signoff.csv](runs/signoff.csv)) and the project's own checks on its final database, with the
-flow of commit ae00d1e. C1 is the first closure run in [runs/closure_run.rst](runs/closure_run.rst)
-and F1 the first full pass in [runs/first_full_pass.rst](runs/first_full_pass.rst). "make ci" is
-the CI run of the commit that carries this README.
+Figures come from the runs named, all on the RTL of commit fcc930e. R1 is the release run in
+[runs/release_run.rst](runs/release_run.rst): one `make signoff` of commit e39a60f from an empty
+build folder at 10 threads, judged by `signoff run` (figures in [runs/signoff.csv](runs/signoff.csv))
+and the project's own checks on its final database, then `signoff run --release` on the same build.
+C2 is the second closure run in [runs/closure_run_2.rst](runs/closure_run_2.rst), C1 the first in
+[runs/closure_run.rst](runs/closure_run.rst) and F1 the first full pass in
+[runs/first_full_pass.rst](runs/first_full_pass.rst). "make ci" is the CI run of the commit that
+carries this README.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput on the workload tile | at least 2,600 updates per 1,000 cycles (2.6 a cycle) | 2,805 | bench run `workload`, `make ci`, C2 |
+| Throughput on the workload tile | at least 2,600 updates per 1,000 cycles (2.6 a cycle) | 2,805 | bench run `workload`, `make ci`, R1 |
 | Model throughput at 4 lanes | at least 2,800 | 2,805 (730 cycles) | [runs/model_lanes.rst](runs/model_lanes.rst) |
-| RTL cycles against the model | every update, solution and beat | equal on all 12 cases | `make cycles` |
-| Core clock 800 MHz at SS, setup | met | +8.0 ps worst slack (C1 -21.2 ps on 1 endpoint, F1 -36.8 ps on 139) | C2 sign-off |
-| Fabric clock 400 MHz at SS, setup | met | no failing `hclk` endpoint | C2 sign-off |
-| Hold at FF, both modes, with 5 ps of margin | met | +5.7 ps in `func` and in `shift` (C1 -6.9 ps on 1 endpoint, F1 -2.2 ps on 2) | C2 sign-off |
-| Slew | within Liberty | no pin over the limit (C1 6 pins, F1 362) | C2 sign-off |
-| Clock trees | clock slew at most 60 ps at TT, port registers within 62.5 ps of the mean | met (F1 42 clock pins up to 125 ps, one port register 82 ps off) | C2 sign-off |
-| Scan shift at 100 MHz, 16 balanced chains | chains within one flop | 16 chains of 490 and 491, every chain shifts in simulation | C2 sign-off, `make check-floorplan`, `make scan-shift` |
-| Port budgets and drivers | as locked | constrained and timed | C2 sign-off |
-| Outline | 4:3 at 52% | 196.20 x 147.15 um (28,871 um2), 52.0% of the synthesized cells, 56.3% final, 94.0% with fill | C2, `make check-floorplan` |
-| Pin edges, macro places and orientations | as planned | met | C2, `make check-floorplan` |
-| M7 reserved for the top level | one third of the tracks, free in the LEF | 1,022 of 3,066 tracks in 16 bands cut around the supply stacks, no block wire or via in them, free in the abstract | C2, `make check-floorplan`, `make views` |
-| Signal layers M1 to M7, power on M8 and M9 | as planned | no signal wire above M7 | C2, `make check-floorplan` |
-| SLVT share | at most 25% of cells | 21.8% of 87,097 | C2, `make check-floorplan` |
-| Cells | at most 96,000 (plan 74,000) | 75,295 synthesized, 87,097 placed | C2 sign-off, `make check-floorplan` |
-| Register file | area, read slack and read net reported | 7,309 cells, 1,076 um2, worst read slack +66.4 ps, longest read net 70.2 um | C2, `make check-regfile` |
-| Readiness path | at most 12 cycles | 11 on every one of the 255 updated rows of the chain tile | `make cycles` |
-| Routing and layout decks | clean | sign-off's routing check, LVS and the DRC deck on its 60 windows pass (C1 failed the routing check and five deck rules, see "Second closure run") | C2 sign-off |
-| Static IR drop | within 3% per rail | VDD 1.68% (11.8 mV), VSS 1.68% (11.8 mV), worst at the row-state banks (F1 13.3% and 3.2%) | C2 sign-off |
-| Power on the workload | reported | 74.1 mW (F1 74.0) | C2 sign-off |
-| Liberty views against the block | within 2 ps per port group and clock | SS view (setup) and FF view (hold) within 0.4 ps on every port group and clock | C2, `make check-timing-views` |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | `make ci`, C2 |
-| Coverage | 90% of lines and branches, from RTL freeze | 99.8% of lines, 99.5% of branches | `make ci`, C2 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, `signoff/pending` empty | C2 |
+| RTL cycles against the model | every update, solution and beat | equal on all 12 cases | `make cycles`, R1 |
+| Core clock 800 MHz at SS, setup | met | +7.5 ps worst slack (C2 +8.0 ps, C1 -21.2 ps on 1 endpoint, F1 -36.8 ps on 139) | R1 sign-off |
+| Fabric clock 400 MHz at SS, setup | met | no failing `hclk` endpoint | R1 sign-off |
+| Hold at FF, both modes, with 5 ps of margin | met | +7.9 ps in `func` and in `shift` (C2 +5.7 ps, C1 -6.9 ps on 1 endpoint, F1 -2.2 ps on 2) | R1 sign-off |
+| Slew | within Liberty | no pin over the limit, worst 318.5 ps against 320 ps at SS (C1 6 pins, F1 362) | R1 sign-off |
+| Clock trees | clock slew at most 60 ps at TT, port registers within 62.5 ps of the mean | 52.2 ps, and all 682 `core_clk` port registers within 33.0 ps (F1 42 clock pins up to 125 ps, one port register 82 ps off) | R1 sign-off |
+| Scan shift at 100 MHz, 16 balanced chains | chains within one flop | 16 chains of 490 and 491, every chain shifts in simulation | R1 sign-off, `make check-floorplan`, `make scan-shift` |
+| Port budgets and drivers | as locked | constrained and timed | R1 sign-off |
+| Outline | 4:3 at 52% | 196.20 x 147.15 um (28,871 um2), 52.0% of the synthesized cells, 56.3% final, 94.0% with fill | R1, `make check-floorplan` |
+| Pin edges, macro places and orientations | as planned | met | R1, `make check-floorplan` |
+| M7 reserved for the top level | one third of the tracks, free in the LEF | 1,022 of 3,066 tracks in 16 bands cut around the supply stacks, no block wire or via in them, free in the abstract | R1, `make check-floorplan`, `make views` |
+| Signal layers M1 to M7, power on M8 and M9 | as planned | no signal wire above M7 | R1, `make check-floorplan` |
+| SLVT share | at most 25% of cells | 21.8% of 86,967 | R1, `make check-floorplan` |
+| Cells | at most 96,000 (plan 74,000) | 75,295 synthesized, 86,967 placed | R1 sign-off, `make check-floorplan` |
+| Register file | area, read slack and read net reported | 7,309 cells, 1,076 um2, worst read slack +65.2 ps, longest read net 70.3 um | R1, `make check-regfile` |
+| Readiness path | at most 12 cycles | 11 on every one of the 255 updated rows of the chain tile | `make cycles`, R1 |
+| Routing and layout decks | clean | sign-off's routing check, LVS and the DRC deck on its 60 windows pass (C1 failed the routing check and five deck rules) | R1 sign-off |
+| Static IR drop | within 3% per rail | VDD 1.68% (11.8 mV), VSS 1.68% (11.8 mV), worst at row-state banks 2 and 3 (F1 13.3% and 3.2%) | R1 sign-off |
+| Power on the workload | reported | 74.1 mW (F1 74.0) | R1 sign-off |
+| Liberty views against the block | within 2 ps per port group and clock | SS view (setup) and FF view (hold) within 0.4 ps on every port group and clock | R1, `make check-timing-views` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 19 of 20; 27 of 30 at `--release`, where the `update_counter` run does not count | `make ci`, R1 |
+| Coverage | 90% of lines and branches, from RTL freeze | 99.8% of lines, 99.5% of branches | `make ci`, R1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, `signoff/pending` empty; `--release` SIGNOFF PASS | R1 |
 
 ## What is closed and what is open
 
-Closed in run C2: setup, hold in both modes with the 5 ps margin, slew, sign-off's routing check and
-the DRC deck, all of which missed in run C1. Static IR drop on both rails, clock slew and the port
-registers' skew, which missed in F1, stay closed, as do LVS, equivalence with the synthesized
-netlist and with the RTL, gate-level simulation, structure, crossings, power, bench, coverage and
-mutants, the project's own floorplan, scan shift, register-file, reset, readiness and timing-view
-checks, and the hand-off views with `make handoff`.
+Closed in run R1, as in run C2: setup, hold in both modes with the 5 ps margin, slew, sign-off's
+routing check and the DRC deck, all of which missed in run C1. Static IR drop on both rails, clock
+slew and the port registers' skew, which missed in F1, stay closed, as do LVS, equivalence with the
+synthesized netlist and with the RTL, gate-level simulation, structure, crossings, power, bench,
+coverage and mutants, the project's own floorplan, scan shift, register-file, reset, readiness and
+timing-view checks, and the hand-off views with `make handoff`.
 
-C1's routing and deck misses came from its post-route stage, which extracted the routes and wrote
-the database in one session; extraction drops the router's patches. The stage now extracts in a
-session of its own, repairs setup and slew by threshold swaps and hold by delay buffers on the
-extracted routes, and routes the changed nets again (see "Second closure run").
+The post-route stage now holds its own result to the bars that the top level needs: after each round
+of repair and routing it extracts the block again, and it repairs again on that extraction until
+setup at SS is at least 0, hold at FF at least 5 ps and no slew or capacitance limit is broken. In
+R1 the first round ended at +2.1 ps of hold and the second at +7.9 ps (see "Release run").
 
-Nothing is open in `signoff/pending`. The hold margin at FF is +5.7 ps against the 5 ps asked for,
-on a scan path from update lane 3's `d3_sum[11]` register to the scan input of a solve lane 0
-multiplier register, timed in both modes. A top level whose flat timing adds more than 0.7 ps of
-pessimism on that path must look at it again.
-
-The design is a single flat level, so its flat timing is the level's own timing.
+Nothing is open in `signoff/pending`. The design is a single flat level, so its flat timing is the
+level's own timing.
 
 ## Release 1.0
 
-Release 1.0 is not yet cut, and `signoff run --release` has not been run on run C2. The release is
-to contain the frozen RTL, the flow that rebuilds the block from these files (`make signoff`, which
-redoes only the stages whose inputs changed), the hand-off views that `make handoff` collects with
-the sign-off record of the same GDS, and the documents in `doc/`.
+Release 1.0 is commit e39a60f (tagged `v1.0`), whose build is run R1. The commits after it change
+only this README, `doc/` and `runs/`: they record R1 and bring the documents to its figures.
+
+- `make signoff` of a fresh clone of e39a60f on an empty build folder, at the default 10 threads,
+  took 3 h 2 min and ended with `SIGNOFF PASS kielder_sptrsv: 27 passed; not applicable: lock,
+  frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks passed. The lock
+  was not applicable there because the clone lay outside the folder of the locked limits.
+- `signoff run --release` on the same build, from a checkout of e39a60f beside the locked limits,
+  ended with `SIGNOFF PASS kielder_sptrsv: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults`, the lock compared.
+- `make handoff` on the same build collected the views with a manifest of their hashes and the
+  commit; the manifest is in [runs/release_run.rst](runs/release_run.rst).
+
+The release contains the RTL frozen at fcc930e, the constraints of both modes, the flow that
+rebuilds the block from these files (`make signoff`), the hand-off set of `make handoff` (GDS, LEF
+abstract, Liberty at SS and FF, netlists with and without supplies, SPEF, the SDC of each mode, the
+sign-off record and `runs/signoff.csv`), the specification, interface, integration notes and design
+review in `doc/`, and the run records in `runs/`.
+
+Open at the release, each with its figure and cause:
+
+- The DRC deck ran on 60 of the die's 300 windows, sign-off's default draw. Twelve more draws of 60
+  windows each on R1's GDS (`signoff run --only drc --seed 1` to `12`) passed as well, and all
+  thirteen together reached about 225 of the 300 windows, so about 75 windows were never checked by
+  the deck. The router's own rules were checked over the whole die.
+- The SRAMs (`fakeram_256x128`, `fakeregfile_128x64`, `fakeram7_256x32`) have no layout in the kit:
+  the GDS holds them as empty cells, the decks saw only their LEF pins and obstructions, and their
+  timing rests on the kit's typical view alone, derated by 10% at both corners.
+- Hold at FF is +7.9 ps, 2.9 ps over the 5 ps margin asked for (C2 had +5.7 ps), on the path from
+  the loader's `table_data[57]` register to column table 1's write data. A top level whose flat
+  timing reads that path more than 7.9 ps worse than the block alone fails hold on it.
+- Mutants: 27 of 30 at `--release` (28 of 30 with the `update_counter` run), and 19 of 20 in
+  control. The three survivors are listed under "RTL freeze" below.
+- The worst slew at SS is 318.5 ps against the 320 ps limit.
 
 ## RTL freeze
 
@@ -110,16 +139,26 @@ Known weaknesses:
   their LEF pins.
 - The flow's timing before routing was 30 to 40 ps more optimistic than sign-off's on the extracted
   routes in run F1. The wire model is now fitted to F1's extraction, and about 6 ps of per-net
-  spread (one standard deviation) remains, which the repair margins cover. In run C2 the global
-  routes still read +0.4 ps of setup where the extraction read -21.2 ps on one endpoint, and +4.2
-  ps of hold where it read -6.9 ps, and the post-route stage closed both.
+  spread (one standard deviation) remains. In run R1 the global routes read +9.6 ps of setup and
+  +1.5 ps of hold where the extraction of the routed block read +4.8 ps and -5.1 ps (in C2, +0.4
+  and +4.2 against -21.2 and -6.9), and the post-route stage closed both.
+- The post-route stage's repair does not foresee its own result: in R1 its first round met hold at
+  8 ps on its estimates and the extraction after routing read +2.1 ps (in C2, 8.1 against 5.7). The
+  new buffers' nets carry placement estimates during repair, taken before the legalizer moves the
+  buffers, which is the likely cause; it was not traced. The stage's bar check catches the miss and
+  repairs again, at the cost of a routing round (about 23 minutes at 10 threads in R1).
 - Sign-off's DRC deck ran on 60 of the die's 300 windows, the draw that `signoff run` makes by
-  default; the other 240 windows were not checked by the deck in run C2, though the router's own
-  rules were checked over the whole die.
-- Routing the post-route stage's changes stopped once in run C2 on a pin that the router found with
-  no access point (DRT-1231), which aborts the router's process. `flow/eco_route.sh` then routes
-  that pin's net again from its global route in a new session, which cost one extra round of about
-  five minutes.
+  default. Twelve more draws on R1's GDS passed, and the thirteen reached about 225 windows; about
+  75 were never checked by the deck (see "Release run"). The router's own rules were checked over
+  the whole die.
+- Routing the post-route stage's changes stopped once in C2 and once in R1, each time on a
+  scan-enable pin that the router found with no access point (DRT-1231), which aborts the router's
+  process. `flow/eco_route.sh` then routes that pin's net again from its global route in a new
+  session; the stopped attempt cost about six minutes.
+- The placement repair stage is not repeatable in every build at the same thread count: R1's gave
+  three cells another orientation than C2's (its last step, `optimize_mirroring`, is the likely
+  source; not traced), and every later figure differs a little from C2's, where C1 and C2 had
+  matched exactly. R1's figures are those of its own build.
 
 ## Building and testing
 
@@ -127,11 +166,12 @@ The test command is `make ci`, which `.ci/run` calls after installing its packag
 `signoff run --only lock,design,bench,mutants,coverage`, the flow through legalized global placement
 with its floorplan and scan check, a shift through every scan chain of that netlist, `signoff run
 --early` on the placed database, the comparison of RTL update and solution cycles with the model
-(`make cycles`, which also measures the readiness path on the chain tile) and the four-state reset
-simulation (`make reset-x`).
+(`make cycles`, which also measures the readiness path on the chain tile), the four-state reset
+simulation (`make reset-x`), and the post-route stage's bar check on reports that meet each bar,
+miss it by the least step or cannot be read (`tests/eco_bars.sh`).
 
-`make signoff` rebuilds the level from the committed files to GDS and the hand-off views, runs the
-whole `signoff run` with `--record`, and then the project's own checks. It runs outside CI. Other
+`make signoff` rebuilds the level from the committed files to GDS and the hand-off views, and runs
+the whole `signoff run` with `--record` beside the project's own checks. It runs outside CI. Other
 targets:
 
 | Target | Result |
@@ -140,7 +180,7 @@ targets:
 | `make place` | Floorplan, power grid, placement and setup repair, with timing in both modes |
 | `make cts` | Clock trees, then setup and hold repair against the propagated clocks |
 | `make route` | Global route (stops on any overflow), shift-mode hold repair, fill and detailed route |
-| `make eco` | Post-route repair on the routed block: extraction in a session of its own (`flow/extract.tcl`), threshold swaps for setup and slew, hold buffers, and detailed routing of the changed nets (`flow/eco_route.sh`), then extraction and timing of the result in `5_3_eco_extracted.txt`; a block that meets its targets keeps its routes |
+| `make eco` | Post-route repair in rounds (`flow/eco.sh`): each round repairs the last routed block on its extraction (`flow/extract.tcl`, a session of its own) by threshold swaps for setup and slew and hold buffers, routes the changed nets (`flow/eco_route.sh`) and extracts again; the stage ends at the first round that meets setup at SS, hold of 5 ps at FF and the slew and capacitance limits, and stops with the figures after three; a block that meets them on its routes goes through unchanged |
 | `make final` | The final database `6_final.odb` |
 | `make views` | GDS, netlists, SPEF, SDC of each mode, Liberty at SS (for setup) and FF (for hold) and the LEF abstract, with the check that the abstract leaves the M7 bands free |
 | `make handoff` | The views with the sign-off record of the same GDS, in `build/kielder_sptrsv/handoff` with a manifest of hashes and the commit |
@@ -156,8 +196,12 @@ targets:
 
 Every stage is keyed on the content of its inputs (scripts, constraints, RTL and settings, in
 `build/kielder_sptrsv/keys`), so a new checkout over a kept build folder redoes only the stages
-whose inputs changed. `build/` is a link to a folder outside the checkout. The model and the test tiles are rebuilt with
-`python3 tests/gen_cases.py`.
+whose inputs changed. The thread count `THREADS` is one of those settings for every physical stage,
+because placement, the clock trees and routing give another layout at another count: the release
+figures need the default of 10, and another count rebuilds from the floorplan on. Detailed routing
+at 10 threads peaks near 30 GB. Each tool session appends its wall time in seconds, peak memory in
+KB and command line to `build/kielder_sptrsv/logs/resources.csv`. `build/` is a link to a folder
+outside the checkout. The model and the test tiles are rebuilt with `python3 tests/gen_cases.py`.
 
 The project needs these installed tools: the sign-off command `signoff` (1.6d), Yosys 0.69 with its
 built-in `read_slang`, OpenROAD, KLayout's Python module, Verilator 5, Icarus Verilog 13, Python 3,
