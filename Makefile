@@ -145,9 +145,13 @@ verdict = tail -n 1 $(1) | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)( |$$)' || { ec
 # the project's own checks cover what the sign-off command does not measure
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 .PHONY: signoff signoff-run signoff-checks signoff-check-floorplan
+# it ends with the GDS hash, the host and the thread count, so that two builds compare at a glance
 signoff: views
 	$(MAKE) -k -j 2 signoff-run signoff-checks; status=$$?; \
-	  tail -n 40 build/signoff.log; $(call verdict,build/signoff.log); exit $$status
+	  tail -n 40 build/signoff.log; \
+	  ( $(call verdict,build/signoff.log) ) || status=1; \
+	  flow/build_record.sh $(RESULTS) > $(REPORTS)/build_record.txt || status=1; \
+	  grep -E '^(host|threads|commit|gds):' $(REPORTS)/build_record.txt; exit $$status
 
 signoff-run: views
 	mkdir -p $(LOGS)

@@ -1,9 +1,4 @@
 #!/bin/sh
-# usage: OPENROAD="openroad ..." flow/eco.sh, with RESULTS, REPORTS and LOGS from the Makefile
-# post-route repair in rounds; each round repairs on the extraction of the last routed database
-# (flow/eco.tcl), routes the nets it changed (flow/eco_route.sh) and extracts the result again
-# (flow/extract.tcl); the stage ends at the first round whose extraction meets the bars of
-# flow/eco_bars.sh, and stops with the figures when ECO_ROUNDS rounds have not met them
 set -eu
 rounds=${ECO_ROUNDS:-3}
 input=5_2_route
@@ -16,6 +11,8 @@ while :; do
   ECO_OUTPUT=$output flow/eco_route.sh
   EXTRACT_STAGE=$output EXTRACT_SPEF=$RESULTS/$output.spef \
     $OPENROAD -log "$LOGS/${output}_extract.log" flow/extract.tcl
+
+  # the last extraction decides, since the repair's own estimates missed hold by up to 6 ps (run R1)
   status=0
   flow/eco_bars.sh "$REPORTS/${output}_extracted.txt" || status=$?
   if [ $status -eq 0 ]; then

@@ -1,8 +1,3 @@
-# one round of post-route repair on the extracted routes of a routed database
-# ECO_INPUT names the routed database and its parasitics (5_2_route in the first round, the last
-# round's result after it), ECO_OUTPUT the round; flow/eco.sh runs the rounds
-# the parasitics come from flow/extract.tcl, run in a session of its own, because extraction drops the
-# router's patches from the database in memory
 set input $::env(ECO_INPUT).odb
 set output $::env(ECO_OUTPUT)
 source flow/setup.tcl
@@ -11,6 +6,8 @@ read_constraints constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
+# parasitics from flow/extract.tcl, which runs in a session of its own because extraction drops the
+# router's patches from the database in memory
 set spef $results/$::env(ECO_INPUT).spef
 foreach corner $corners {
   read_spef -corner $corner $spef

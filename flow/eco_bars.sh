@@ -1,8 +1,5 @@
 #!/bin/sh
 # usage: flow/eco_bars.sh REPORT
-# holds the first line of an extraction's report (flow/extract.tcl) to the post-route stage's bars:
-# setup slack at least 0 at SS, hold slack at least 5 ps at FF, no slew and no capacitance violation
-# exits 0 when all are met, 1 when one is missed, 2 when the line is missing or does not parse
 set -u
 report=$1
 if [ ! -r "$report" ]; then

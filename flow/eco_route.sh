@@ -1,8 +1,4 @@
 #!/bin/sh
-# usage: OPENROAD="openroad ..." LOGS=dir ECO_OUTPUT=round flow/eco_route.sh
-# runs flow/eco_route.tcl until it routes; a pin that the router finds with no access point in one of
-# its work areas aborts the whole process (DRT-1231), so each attempt names the pins that did, and the
-# next attempt takes their nets' wires away and routes those nets from their global routes
 set -u
 pins=
 attempt=1
@@ -13,6 +9,8 @@ while :; do
   if [ $status -eq 0 ]; then
     exit 0
   fi
+  # a pin with no access point in one work area aborts the whole router (DRT-1231), so the next
+  # attempt takes the wires of those pins' nets away and routes them again from their global routes
   found=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$log" | sort -u)
   if [ -z "$found" ]; then
     echo "eco route: attempt $attempt stopped with status $status and named no pin; see $log"

@@ -1,11 +1,8 @@
-# detailed routing of the nets that a round of post-route repair changed, with every other wire kept
-# ECO_OUTPUT names the round: its placed database is read and its routed one written
-# ECO_REROUTE_PINS names pins on which an earlier round stopped with no access point; their nets'
-# wires go, and those nets are routed again from their global routes
 set input $::env(ECO_OUTPUT)_placed.odb
 source flow/setup.tcl
 set block [ord::get_db_block]
 
+# nets of pins on which an earlier attempt stopped with no access point
 foreach name [regexp -all -inline {\S+} $::env(ECO_REROUTE_PINS)] {
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {

@@ -1,11 +1,10 @@
-# extraction of a routed database with the kit's rules, in a session of its own
-# extract_parasitics drops the router's patches from the database it works on, and a database written
-# after it breaks the routing rules (run C1), so this session writes parasitics and reports only
 set input $::env(EXTRACT_STAGE).odb
 set spef $::env(EXTRACT_SPEF)
 source flow/setup.tcl
 set ::clock_tree_built 1
 
+# extract_parasitics drops the router's patches from the database it works on, and a database written
+# after it breaks the routing rules (run C1), so this session writes parasitics and reports only
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 file delete $spef

@@ -75,7 +75,10 @@ for path in args.gds:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
-layout.write(args.out)
+# no write time in the library header, so that the file's hash names the layout
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 
 # the written file against the database
 expected = collections.Counter()

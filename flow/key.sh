@@ -1,7 +1,5 @@
 #!/bin/sh
 # usage: flow/key.sh KEY FILE... [-- NAME=VALUE...]
-# the key lists the hash of every file and every setting, and is rewritten only when that list
-# changes, so its date marks the last change in content
 set -euf
 
 key=$1
@@ -27,6 +25,7 @@ trap 'rm -f "$list"' EXIT
   done
 } > "$list"
 
+# rewritten only on a change, so that the key's date is that of the last change in content
 if ! cmp -s "$list" "$key"; then
   mv "$list" "$key"
 fi

@@ -10,9 +10,10 @@ repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 800 -skip_crit_vt
 repair_design -slew_margin 20 -cap_margin 10
 
 # legalization
+# optimize_mirroring is left out: from one input, three runs of it flipped a few different cells each,
+# so no two builds had one layout
 detailed_placement
 check_placement -verbose
-optimize_mirroring
 global_connect
 check_supplies
 
