@@ -111,6 +111,15 @@ foreach line [split $violators "\n"] {
   incr slew_swaps
 }
 puts "eco: $slew_swaps threshold swaps for slew"
+
+# a swap made on the database leaves the estimator's state behind, and the hold repair below then stops
+# on EST-0104 (run R2), so the estimates and the extraction over them are set up again
+if {$slew_swaps} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
 report_eco "after slew swaps"
 
 # hold by delay buffers on the short paths; their new nets carry placement estimates until the next
