@@ -195,6 +195,7 @@ include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 include tests/check_regfile.mk
 include tests/check_timing_views.mk
+include eco/eco1.mk
 
 ci-checks:
 	$(MAKE) cycles reset-x CYCLES_BUILD=$(CI)/cycles RESET_X_BUILD=$(CI)/reset_x
