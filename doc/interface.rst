@@ -156,7 +156,7 @@ Ports
      - 1
      - hclk
      - north
-     - Response, always OKAY
+     - Response, OKAY or ERROR
    * - ``scan_en``
      - in
      - 1
@@ -286,10 +286,39 @@ Registers
 
 The registers are 32-bit words at ``ahb_haddr[11:2]``. ``ahb_haddr[1:0]`` and ``ahb_hsize`` are
 ignored, and all accesses are taken as word accesses. A transfer is taken when ``ahb_hsel``,
-``ahb_htrans[1]`` and ``ahb_hready`` are high on a rising edge of ``hclk``. ``ahb_hresp`` is always
-OKAY. A read has one wait state (``ahb_hreadyout`` low for one cycle) and returns registered data. A
-write has no wait state. Unmapped addresses read 0 and ignore writes, and writes to read-only
-registers are ignored.
+``ahb_htrans[1]`` and ``ahb_hready`` are high on a rising edge of ``hclk``. Its response is decided
+in the address phase from ``ahb_haddr[11:2]`` and ``ahb_hwrite`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Transfer
+     - Response
+     - Data-phase cycles
+   * - Read of a mapped word (0x000 to 0x020), EVENT included
+     - OKAY, one wait state, registered data
+     - 2
+   * - Write to CTRL, EVENT or STATUS
+     - OKAY
+     - 1
+   * - Write to ID, ERROR, TILE, SOLVE_CYCLES, UPDATES or TILES
+     - ERROR, no other effect
+     - 2
+   * - Read or write of an unmapped word (0x024 to 0xFFC)
+     - ERROR, no other effect
+     - 2
+
+An ERROR response takes two cycles, as AHB-Lite defines it. In the first, ``ahb_hresp`` is high and
+``ahb_hreadyout`` low, and in the second both are high. ``ahb_hresp`` is low in every other cycle.
+For a read the first ERROR cycle takes the place of the wait state, and ``ahb_hrdata`` is not
+specified. The master may change the next address phase in the first ERROR cycle, or cancel it by
+driving IDLE, because the next transfer is taken only on an edge with ``ahb_hready`` high.
+
+Releases 1.0 and 1.0.1 answer every transfer with OKAY, and their ``ahb_hresp`` is tied low. In
+them a write to a read-only register or to an unmapped word is dropped without a wait state, a read
+of an unmapped word returns 0 after one wait state, and ID reads 0x4B530104 (version 0x01). Software
+tells the revisions apart by the version field of ID.
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +332,8 @@ registers are ignored.
    * - 0x000
      - ID
      - RO
-     - 0x4B530104
-     - [31:16] 0x4B53, [15:8] version 0x01, [7:0] LANES
+     - 0x4B530204
+     - [31:16] 0x4B53, [15:8] version 0x02, [7:0] LANES
    * - 0x004
      - CTRL
      - RW
@@ -546,19 +575,22 @@ the order is free.
      - No transfer completes from the asserting edge on, because ``mat_tready`` and ``sol_tvalid``
        are cleared at once.
    * - AHB-Lite access during a core reset
-     - Served normally. CTRL writes are kept and reach the core after release. An event whose
-       request reaches the core during the reset is dropped and its handshake completes. Within the
-       snapshot latency reads return the cleared core values, and CORE_IN_RESET reads 1.
+     - Served normally, with the response that the address and direction give. CTRL writes are
+       kept and reach the core after release. An event whose request reaches the core during the
+       reset is dropped and its handshake completes. Within the snapshot latency reads return the
+       cleared core values, and CORE_IN_RESET reads 1.
    * - AHB-Lite access while ``hresetn`` is low
      - Not allowed by the AHB rules, and the bus must be idle. A transfer sampled in that time is
-       ignored, and ``ahb_hreadyout`` stays high.
+       ignored, ``ahb_hreadyout`` stays high and ``ahb_hresp`` low.
    * - AHB-Lite transfer sampled before the fabric reset synchronizer releases, on the first two
        ``hclk`` edges after ``hresetn`` rises
-     - Held with ``ahb_hreadyout`` low until the first cycle after the release, then completed
-       normally in the next cycle. It is never lost or answered without effect.
+     - Held with ``ahb_hreadyout`` low and ``ahb_hresp`` low until the first cycle after the
+       release. An OKAY transfer then completes in the next cycle, and an ERROR transfer gives its
+       two ERROR cycles in the next two. It is never lost or answered without effect.
    * - AHB-Lite data phase pending when ``hresetn`` asserts
-     - Abandoned. A write takes no effect, a read returns data that is not specified, and
-       ``ahb_hreadyout`` is high from the assertion on.
+     - Abandoned. A write takes no effect, a read returns data that is not specified, and from the
+       assertion on ``ahb_hreadyout`` is high and ``ahb_hresp`` low, in either cycle of an ERROR
+       response too.
    * - Write followed by a read of the same register
      - The read returns the value after the write.
    * - Write of 1 to STATUS[3] while CORE_IN_RESET is 1
