@@ -9,7 +9,7 @@ ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
 
 # the RTL patch must be there, and the bench and model patches are applied once they exist
 ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
-ECO1_FOLDERS := rtl tb $(if $(wildcard eco/model.patch),model)
+ECO1_FOLDERS := rtl tb$(if $(wildcard eco/model.patch), model)
 ECO1_FROZEN := design.json $(wildcard rtl/*.sv tb/*.sv) $(if $(wildcard eco/model.patch),$(wildcard model/*.py))
 ECO1_RTL_FILES := $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(RTL_FILES))
 ECO1_COPY := $(ECO1_SOURCE)/design.json $(ECO1_RTL_FILES) $(ECO1_SOURCE)/tb/$(DESIGN)_tb.sv
@@ -25,8 +25,9 @@ $(ECO1_KEYS)/%.key: FORCE
 	+$(write_key)
 
 # patched copy
+# design.json goes into the copy before the patches, so that the bench patch can add its runs there.
 # patch runs without fuzz and fails on any hunk that does not apply, and the copy is only put in
-# place once every patch has gone in
+# place once every patch has gone in.
 $(ECO1_COPY) &: $(call eco1_key,copy,$(ECO1_FROZEN) $(ECO1_PATCHES) eco/copy_design.py)
 	rm -rf $(ECO1_SOURCE) $(ECO1_SOURCE).new
 	mkdir -p $(ECO1_SOURCE).new
