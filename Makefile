@@ -196,6 +196,7 @@ include tests/scan_shift/scan_shift.mk
 include tests/check_regfile.mk
 include tests/check_timing_views.mk
 include eco/eco1.mk
+include eco/eco1_layout.mk
 
 ci-checks:
 	$(MAKE) cycles reset-x CYCLES_BUILD=$(CI)/cycles RESET_X_BUILD=$(CI)/reset_x

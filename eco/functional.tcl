@@ -104,6 +104,8 @@ foreach key [concat $registers(before)] {
   }
 }
 
+set clock_neighbour u_regs.ahb_hreadyout
+
 # the nets of the cones, ending at the changed and added registers and at the changed ports
 # buffers at the end of a port's cone give way to the port buffer below
 set ends {}
@@ -199,14 +201,39 @@ proc attach {iterm net} {
 }
 
 # the net of the start database that carries a net of the patched netlist
-# an input port is taken behind its port buffer, and a constant gets a tie cell of its own for each pin
+# a port or register output that also reaches an unchanged pin of a kept register is taken from that pin,
+# so that it keeps the layout's own buffering (the hold buffers on hresetn, for one), and preferably from
+# the clock neighbour's pin; otherwise an input port is taken behind its port buffer; a constant gets a
+# tie cell of its own for each pin
+set register_loads {}
+foreach key $registers(after) {
+  if {$key in $added} continue
+  set kept [expr {[dict exists $changed_pins $key] ? [dict get $changed_pins $key] : {}}]
+  foreach {pin net} [data_pins after $register(after,$key)] {
+    if {$pin in $kept} continue
+    if {$key eq $clock_neighbour} {
+      dict set register_loads $net [linsert [expr {[dict exists $register_loads $net] ? [dict get $register_loads $net] : {}}] 0 [list $key $pin]]
+    } else {
+      dict lappend register_loads $net [list $key $pin]
+    }
+  }
+}
 set database_nets {}
 proc database_net {net} {
-  global database_nets net_driver cell_master block prefix count new_registers database_register
+  global database_nets net_driver cell_master block prefix count new_registers database_register register_loads
   if {[dict exists $database_nets $net]} {
     return [dict get $database_nets $net]
   }
   set driver $net_driver(after,$net)
+  set leaf [expr {[lindex $driver 0] eq "port" || [master_kind $cell_master(after,[lindex $driver 1])] eq "state"}]
+  if {$leaf && [dict exists $register_loads $net]} {
+    lassign [lindex [dict get $register_loads $net] 0] key pin
+    set found [[[dict get $database_register $key] findITerm $pin] getNet]
+    if {$found ne "NULL"} {
+      dict set database_nets $net $found
+      return $found
+    }
+  }
   if {[lindex $driver 0] eq "port"} {
     set bterm [$block findBTerm [lindex $driver 1]]
     set found [$bterm getNet]
@@ -244,7 +271,6 @@ proc database_net {net} {
 }
 
 # added registers, on the hclk leaf of the ahb_hreadyout register
-set clock_neighbour u_regs.ahb_hreadyout
 set neighbour_clock [[[dict get $database_register $clock_neighbour] findITerm CLK] getNet]
 set new_registers {}
 foreach key $added {
