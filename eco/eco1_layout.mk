@@ -8,17 +8,18 @@ ECO1_RESULTS ?= build/eco1/$(DESIGN)
 ECO1_LAYOUT_MAKE = $(MAKE) BUILD=$(ECO1_RESULTS) -o $(ECO1_RESULTS)/5_2_route.odb
 
 ifneq ($(abspath $(RESULTS)),$(abspath $(ECO1_RESULTS)))
-.PHONY: eco1-route eco1-layout
+.PHONY: eco1-route eco1-layout eco1-check-functional
 eco1-route: $(ECO1_RESULTS)/5_2_route.odb
 
 eco1-layout: $(ECO1_RESULTS)/5_2_route.odb
 	+$(ECO1_LAYOUT_MAKE) final views
 
-# OPENROAD was expanded with the main build's log folder, so the stage writes its own
-$(ECO1_RESULTS)/5_2_route.odb: private RESULTS := $(ECO1_RESULTS)
-$(ECO1_RESULTS)/5_2_route.odb: private REPORTS := $(ECO1_RESULTS)/reports
-$(ECO1_RESULTS)/5_2_route.odb: private LOGS := $(ECO1_RESULTS)/logs
-$(ECO1_RESULTS)/5_2_route.odb: private ECO1_OPENROAD = $(RESOURCES) openroad -exit -no_splash -no_init -threads $(THREADS)
+# OPENROAD was expanded with the main build's log folder, so these rules give the session their own
+ECO1_OPENROAD = $(RESOURCES) openroad -exit -no_splash -no_init -threads $(THREADS)
+$(ECO1_RESULTS)/5_2_route.odb eco1-check-functional: private RESULTS := $(ECO1_RESULTS)
+$(ECO1_RESULTS)/5_2_route.odb eco1-check-functional: private REPORTS := $(ECO1_RESULTS)/reports
+$(ECO1_RESULTS)/5_2_route.odb eco1-check-functional: private LOGS := $(ECO1_RESULTS)/logs
+
 $(ECO1_RESULTS)/5_2_route.odb: $(RESULTS)/6_final.odb $(RESULTS)/1_synth.v $(ECO1_RESULTS)/1_synth.v \
     $(call key,eco1_functional,flow/setup.tcl eco/functional.tcl eco/netlist.tcl flow/eco_route.sh \
     flow/eco_route.tcl,THREADS)
@@ -29,4 +30,11 @@ $(ECO1_RESULTS)/5_2_route.odb: $(RESULTS)/6_final.odb $(RESULTS)/1_synth.v $(ECO
 	  ECO_NETLIST_AFTER=$(word 3,$^) $(ECO1_OPENROAD) -log $(LOGS)/5_2_route_functional.log eco/functional.tcl
 	RESULTS=$(RESULTS) REPORTS=$(REPORTS) LOGS=$(LOGS) ECO_OUTPUT=5_2_route OPENROAD="$(ECO1_OPENROAD)" \
 	  flow/eco_route.sh
+
+# the port buffer, the added registers' clock leaf and arrival, and the new paths' timing on the
+# functional change's own database
+eco1-check-functional: $(ECO1_RESULTS)/5_2_route.odb
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) LOGS=$(LOGS) STAGE=5_2_route_placed \
+	  ECO_CHANGES=$(REPORTS)/5_2_route_functional.txt $(ECO1_OPENROAD) -log $(LOGS)/check_functional.log \
+	  eco/check_functional.tcl
 endif
