@@ -112,8 +112,8 @@ if {![llength $new_cells] || ![llength $through]} {
 } else {
   report_checks -path_delay max -through $through -scenes slow -fields {slew capacitance fanout}
   report_checks -path_delay min -through $through -scenes fast
-  set setup [get_property [lindex [find_timing_paths -path_delay max -through $through -scenes slow] 0] slack]
-  set hold [get_property [lindex [find_timing_paths -path_delay min -through $through -scenes fast] 0] slack]
+  set setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -through $through -scenes slow] { get_property $path slack }]]
+  set hold [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -through $through -scenes fast] { get_property $path slack }]]
   puts [format "check functional: new paths, setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
 }
 
