@@ -8,7 +8,10 @@ ECO1_RESULTS ?= build/eco1/$(DESIGN)
 ECO1_LAYOUT_MAKE = $(MAKE) BUILD=$(ECO1_RESULTS) -o $(ECO1_RESULTS)/5_2_route.odb
 
 ifneq ($(abspath $(RESULTS)),$(abspath $(ECO1_RESULTS)))
-.PHONY: eco1-route eco1-layout eco1-check-functional
+ECO1_START := $(RESULTS)/6_final.odb
+ECO1_START_NETLIST := $(RESULTS)/1_synth.v
+
+.PHONY: eco1-route eco1-layout eco1-check-functional eco1-rerouted
 eco1-route: $(ECO1_RESULTS)/5_2_route.odb
 
 eco1-layout: $(ECO1_RESULTS)/5_2_route.odb
@@ -16,11 +19,12 @@ eco1-layout: $(ECO1_RESULTS)/5_2_route.odb
 
 # OPENROAD was expanded with the main build's log folder, so these rules give the session their own
 ECO1_OPENROAD = $(RESOURCES) openroad -exit -no_splash -no_init -threads $(THREADS)
-$(ECO1_RESULTS)/5_2_route.odb eco1-check-functional: private RESULTS := $(ECO1_RESULTS)
-$(ECO1_RESULTS)/5_2_route.odb eco1-check-functional: private REPORTS := $(ECO1_RESULTS)/reports
-$(ECO1_RESULTS)/5_2_route.odb eco1-check-functional: private LOGS := $(ECO1_RESULTS)/logs
+ECO1_SESSIONS := $(ECO1_RESULTS)/5_2_route.odb eco1-check-functional eco1-rerouted
+$(ECO1_SESSIONS): private RESULTS := $(ECO1_RESULTS)
+$(ECO1_SESSIONS): private REPORTS := $(ECO1_RESULTS)/reports
+$(ECO1_SESSIONS): private LOGS := $(ECO1_RESULTS)/logs
 
-$(ECO1_RESULTS)/5_2_route.odb: $(RESULTS)/6_final.odb $(RESULTS)/1_synth.v $(ECO1_RESULTS)/1_synth.v \
+$(ECO1_RESULTS)/5_2_route.odb: $(ECO1_START) $(ECO1_START_NETLIST) $(ECO1_RESULTS)/1_synth.v \
     $(call key,eco1_functional,flow/setup.tcl eco/functional.tcl eco/netlist.tcl flow/eco_route.sh \
     flow/eco_route.tcl,THREADS)
 	mkdir -p $(REPORTS) $(LOGS)
@@ -37,4 +41,9 @@ eco1-check-functional: $(ECO1_RESULTS)/5_2_route.odb
 	RESULTS=$(RESULTS) REPORTS=$(REPORTS) LOGS=$(LOGS) STAGE=5_2_route_placed \
 	  ECO_CHANGES=$(REPORTS)/5_2_route_functional.txt $(ECO1_OPENROAD) -log $(LOGS)/check_functional.log \
 	  eco/check_functional.tcl
+
+# every net whose wiring differs from the 1.0.1 final database, for the record of the change
+eco1-rerouted: eco1-layout
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) STAGE=6_final ECO_START=$(ECO1_START) \
+	  $(ECO1_OPENROAD) -log $(LOGS)/6_final_rerouted.log eco/rerouted.tcl
 endif
