@@ -84,6 +84,7 @@ puts "eco: [llength $changed_ports] changed output ports: $changed_ports"
 if {![llength $changed] && ![llength $added] && ![llength $removed] && ![llength $changed_ports]} {
   error "eco: the two netlists do not differ"
 }
+array unset values
 
 # registers of the start database by name
 # names of escaped identifiers are stored with their brackets escaped

@@ -127,17 +127,21 @@ proc output_function {master pin} {
 }
 
 # random simulation of both netlists from the same values at every register output and input port,
-# in words of 2^16 patterns
-set pattern_bits 65536
+# in words of 2^17 patterns
+set pattern_bits 131072
 set mask [expr {(1 << $pattern_bits) - 1}]
 expr {srand(1101)}
 set base_words {}
 for {set w 0} {$w < 24} {incr w} {
   set word 0
-  for {set chunk 0} {$chunk < $pattern_bits / 30} {incr chunk} {
-    set word [expr {($word << 30) | int(rand() * (1 << 30))}]
+  for {set part 0} {$part < $pattern_bits / 8192} {incr part} {
+    set digits {}
+    for {set chunk 0} {$chunk <= 8192 / 24} {incr chunk} {
+      append digits [format %06x [expr {int(rand() * 0x1000000)}]]
+    }
+    set word [expr {($word << 8192) | ("0x$digits" & ((1 << 8192) - 1))}]
   }
-  lappend base_words [expr {$word & $mask}]
+  lappend base_words $word
 }
 
 proc leaf_value {name} {
