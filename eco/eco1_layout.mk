@@ -1,6 +1,8 @@
 # revision 1.1 layout: the functional change on the final database of release 1.0.1, routed in detail by
 # the post-route stage's own routing step, then the Makefile's post-route, final and view rules on the
 # copy's build
+# the router keeps every other wire but may move neighbours, as in the post-route rounds, so what it
+# changes is bounded by the goal on nets_rerouted and listed by eco1-rerouted rather than held
 ECO1_RESULTS ?= build/eco1/$(DESIGN)
 
 # a make of the copy's build from the extraction of its routed database on; that database comes from the
