@@ -27,7 +27,7 @@ $(ECO1_SESSIONS): private REPORTS := $(ECO1_RESULTS)/reports
 $(ECO1_SESSIONS): private LOGS := $(ECO1_RESULTS)/logs
 
 $(ECO1_RESULTS)/5_2_route.odb: $(ECO1_START) $(ECO1_START_NETLIST) $(ECO1_RESULTS)/1_synth.v \
-    $(call key,eco1_functional,flow/setup.tcl eco/functional.tcl eco/netlist.tcl flow/eco_route.sh \
+    $(call eco1_key,functional,flow/setup.tcl eco/functional.tcl eco/netlist.tcl flow/eco_route.sh \
     flow/eco_route.tcl,THREADS)
 	mkdir -p $(REPORTS) $(LOGS)
 	rm -f $(RESULTS)/5_2_route.spef $(REPORTS)/5_2_route_extracted.txt

@@ -99,12 +99,13 @@ foreach inst [$block getInsts] {
     dict set database_register [register_key [plain_name [$inst getName]]] $inst
   }
 }
-foreach key [concat $registers(before)] {
+foreach key $registers(before) {
   if {![dict exists $database_register $key]} {
     error "eco: register $key of the start netlist is not in the database"
   }
 }
 
+# added registers go on the clock leaf of this port register
 set clock_neighbour u_regs.ahb_hreadyout
 
 # the nets of the cones, ending at the changed and added registers and at the changed ports
@@ -209,26 +210,26 @@ proc attach {iterm net} {
 set register_loads {}
 foreach key $registers(after) {
   if {$key in $added} continue
-  set kept [expr {[dict exists $changed_pins $key] ? [dict get $changed_pins $key] : {}}]
+  set replaced [expr {[dict exists $changed_pins $key] ? [dict get $changed_pins $key] : {}}]
   foreach {pin net} [data_pins after $register(after,$key)] {
-    if {$pin in $kept} continue
-    if {$key eq $clock_neighbour} {
-      dict set register_loads $net [linsert [expr {[dict exists $register_loads $net] ? [dict get $register_loads $net] : {}}] 0 [list $key $pin]]
-    } else {
+    if {$pin ni $replaced} {
       dict lappend register_loads $net [list $key $pin]
     }
   }
 }
 set database_nets {}
 proc database_net {net} {
-  global database_nets net_driver cell_master block prefix count new_registers database_register register_loads
+  global database_nets net_driver cell_master block prefix count new_registers database_register register_loads \
+    clock_neighbour
   if {[dict exists $database_nets $net]} {
     return [dict get $database_nets $net]
   }
   set driver $net_driver(after,$net)
   set leaf [expr {[lindex $driver 0] eq "port" || [master_kind $cell_master(after,[lindex $driver 1])] eq "state"}]
   if {$leaf && [dict exists $register_loads $net]} {
-    lassign [lindex [dict get $register_loads $net] 0] key pin
+    set loads [dict get $register_loads $net]
+    set choice [lsearch -inline -index 0 $loads $clock_neighbour]
+    lassign [expr {$choice eq "" ? [lindex $loads 0] : $choice}] key pin
     set found [[[dict get $database_register $key] findITerm $pin] getNet]
     if {$found ne "NULL"} {
       dict set database_nets $net $found
@@ -259,8 +260,7 @@ proc database_net {net} {
         set found [new_net]
       }
       low - high {
-        set tie [new_inst [expr {[master_kind $cell_master(after,$cell)] eq "low" ? "TIELOx1_ASAP7_75t_L" : "TIEHIx1_ASAP7_75t_L"}] \
-          ${prefix}tie_[incr count]]
+        set tie [new_inst $cell_master(after,$cell) ${prefix}tie_[incr count]]
         set found [new_net]
         [pin_of $tie OUTPUT] connect $found
         return $found
