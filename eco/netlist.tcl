@@ -1,6 +1,5 @@
-# gate netlists as flow/synth.tcl writes them, read into arrays keyed by a tag for each netlist
-# cell_master(TAG,CELL), cell_pins(TAG,CELL) as pin and net pairs, net_driver(TAG,NET) as
-# {cell CELL PIN} or {port PORT}, and output_ports(TAG)
+# gate netlists as flow/synth.tcl writes them, in arrays keyed by each netlist's tag
+# a net's driver is {cell CELL PIN} or {port PORT}
 proc read_netlist {tag file} {
   global cell_master cell_pins net_driver output_ports cells
   set handle [open $file]
@@ -31,7 +30,13 @@ proc read_netlist {tag file} {
       set cell_master($tag,$name) $master
       set pins {}
     } elseif {[regexp {^  (input|output|inout) (?:\[(\d+):(\d+)\] )?(\S+);$} $line -> direction msb lsb port]} {
-      set bits [expr {$msb eq "" ? [list $port] : [lmap index [lseq_down $msb $lsb] { set _ "$port\[$index\]" }]}]
+      set bits [list $port]
+      if {$msb ne ""} {
+        set bits {}
+        for {set index $msb} {$index >= $lsb} {incr index -1} {
+          lappend bits "$port\[$index\]"
+        }
+      }
       foreach bit $bits {
         if {$direction eq "input"} {
           set net_driver($tag,$bit) [list port $bit]
@@ -53,14 +58,6 @@ proc read_netlist {tag file} {
     }
   }
   puts "eco: $file has [llength $cells($tag)] cells and [llength $output_ports($tag)] output ports"
-}
-
-proc lseq_down {from to} {
-  set values {}
-  for {set i $from} {$i >= $to} {incr i -1} {
-    lappend values $i
-  }
-  return $values
 }
 
 # masters and pins by their Liberty views
