@@ -172,7 +172,7 @@ ci:
 	rm -rf $(CI)
 	mkdir -p $(CI)
 	date +%s > $(CI)/start
-	$(MAKE) -k -j 3 ci-bench ci-early ci-checks ci-scan
+	$(MAKE) -k -j 3 ci-bench ci-early ci-checks ci-scan ci-eco1
 	@echo "ci: passed in $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"
 
 ci-bench:
