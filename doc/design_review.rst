@@ -7,6 +7,9 @@ failing case could show. A second review of the revised plan found four more cas
 A third review took the specification after the throughput changes (unpack buffer, slot allocation
 in S3, age priority across walkers, the walker fit rule) and the second-review fixes, and found six
 more (R3-1 to R3-6). That review came after the changes had been modelled and written in RTL.
+The plan of revision 1.1, the AHB-Lite error response made as an ECO on the routed block, was
+reviewed in the same way against the 1.0 register RTL and the register section of the interface
+description, and five cases were found (DR-13 to DR-17).
 The fixes below are part of the specification, and each row names the testbench run or flow run
 that covers it. A run is named by its testbench test name, and a covering test or run that is not
 yet in place is marked pending.
@@ -217,6 +220,60 @@ yet in place is marked pending.
        is final. The specification states the start of the count.
      - Specification, "Readiness latency", and ``make cycles``, which measures 11 cycles from the
        D6 report to the S6 write on every updated row of the chain tile
+
+   * - DR-13
+     - Two new ``hclk`` flops put on the two 490-flop chains for balance land on the east chains,
+       which hold only ``core_clk`` flops, far from the AHB-Lite registers in the north middle. Each
+       then needs two lock-up latches, one of them on a ``core_clk`` leaf, and two scan nets across
+       the centre, none of which are in the ECO's counts or frozen exceptions.
+     - serious
+     - One response flop drives ``ahb_hresp``. It is cleared asynchronously by ``hresetn`` like
+       ``ahb_hreadyout`` and stays off the chains like the other asynchronously cleared port flops,
+       so 20 flops are off the chains and the 16 chains are not touched.
+     - Pending: the floorplan check's chain count (16 chains of 490 and 491, unchanged) and the scan
+       shift simulation on the revision 1.1 database and netlist, and the frozen check of the
+       revision 1.1 sign-off run with the clock tree kept
+   * - DR-14
+     - In release 1.0 ``ahb_hresp`` is constant, so it has no port buffer and a tie cell drives the
+       pin. The copied cone brings no port buffer and the post-route rounds add none, so the new
+       flop would drive the north pin directly and fail the electrical check.
+     - serious
+     - The ECO inserts a port buffer at ``ahb_hresp`` of the master that buffers ``ahb_hreadyout``,
+       counted in the added cells.
+     - Pending: ``make eco1-check-functional`` (the port buffer's master and its start at the new
+       register), the electrical check of the revision 1.1 sign-off run, and the timing-view check
+       on ``ahb_hresp``
+   * - DR-15
+     - Goals on ``cells_added`` and ``nets_rerouted`` taken from the patch alone fail on a sound
+       layout. The post-route rounds added 13 buffers and a swap in run R1 and 19 buffers and five
+       swaps in run C2, and in R1 the router rerouted a net it had stopped on (DRT-1231).
+     - serious
+     - Each bound is the patch's own count plus a separate allowance for the post-route rounds,
+       derived from the release runs and written in the specification before the ECO runs. The
+       rounds' buffers and swaps are listed from the stage's change report, and what the router
+       changes is bounded by the goal and listed by ``make eco1-rerouted``.
+     - Pending: goals and frozen check of the revision 1.1 sign-off run
+   * - DR-16
+     - ``hresetn`` falls in the first cycle of an ERROR. ``ahb_hreadyout`` rises at once, but a
+       synchronously reset response flop keeps ``ahb_hresp`` high to the next edge, or through the
+       reset if ``hclk`` stops, so the port shows the second cycle of an ERROR for an abandoned
+       transfer.
+     - minor
+     - The response flop is cleared asynchronously by ``hresetn`` (DR-13).
+     - Bench run registers of revision 1.1 (``hresetn`` asserted early and late in the address
+       phase and in each ERROR cycle, and ``ahb_hresp`` checked 10 ps after every fall of
+       ``hresetn`` in every run). Pending: four-state reset simulation of revision 1.1
+   * - DR-17
+     - ``hresetn`` rises and a write to 0x024 is sampled on the first edge, while the synchronized
+       release is still pending. A decision flop reset synchronously from the synchronized reset is
+       cleared on every edge of the hold, so the transfer completes OKAY after the release.
+     - minor
+     - The response flop takes its decision from the registered ``data_address`` and ``data_write``
+       in wait states and stays low while the transfer is held, and the ERROR follows the release
+       with one more wait cycle.
+     - Bench run registers of revision 1.1 (reads and writes, OKAY and ERROR, sampled on the first
+       three edges after ``hresetn`` rises: a held ERROR has OKAY wait states and takes one cycle
+       more than a held OKAY transfer)
 
 Later work that changes the architecture is reviewed in the same way, and its findings are added to
 this table.
