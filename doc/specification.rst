@@ -1102,7 +1102,7 @@ Power
 
 Macro power for the IR-drop analysis is 20 mW in total (two 4 mW, five 2 mW and two 1 mW macros).
 Sign-off adds each macro's Liberty power to it, which made a row-state bank 6.45 mW in run F1, and
-makes the whole block 74.1 mW on the workload run (run R1, the release run; 74.0 mW in run F1). At
+makes the whole block 74.1 mW on the workload run (run R2, the release run of 1.0.1; 74.0 mW in run F1). At
 0.7 V that is 106 mA, and the 3% limit is 21 mV.
 
 The macros bound the grid. A row-state bank draws 9.2 mA, all of it through the stacks on its

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, with the stage it reached. Timing of the placement runs is setup
-and hold at SS in ``func`` with ideal clocks and placement parasitics; that of F1, C1, C2 and R1 is
+and hold at SS in ``func`` with ideal clocks and placement parasitics; that of F1, C1, C2, R1, R2c and R2 is
 sign-off's, setup at SS and hold at FF on the extracted routes. Area is the die area with, in
 brackets, the standard-cell area including taps. Overflow and DRC counts exist only from global and
 detailed routing.
@@ -140,6 +140,26 @@ detailed routing.
      - 0
      - 28,871 (10,913)
      - Release run
+   * - R2c
+     - fcc930e
+     - Release 1.0.1: one ``make signoff`` from empty (build lost with its host)
+     - +7.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 28,871 (10,909)
+     - Release run 1.0.1
+   * - R2
+     - fcc930e
+     - Release 1.0.1: one ``make signoff`` from empty, ``--release`` and hand-off, the same GDS as R2c
+     - +7.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 28,871 (10,909)
+     - Release run 1.0.1
 
 The model's throughput at 3, 4 and 5 lanes is recorded in "Reference model throughput at 3, 4 and 5
 lanes".

@@ -1,15 +1,15 @@
 name,figure,value
 kielder_sptrsv,bench_updates_per_kcycle,2805
-kielder_sptrsv,cell_area_um2,10913.5
+kielder_sptrsv,cell_area_um2,10908.9
 kielder_sptrsv,core_area_um2,28131.2
 kielder_sptrsv,die_area_um2,28870.8
 kielder_sptrsv,excepted_endpoints,288
 kielder_sptrsv,exceptions,10
-kielder_sptrsv,hold_slack_ns,0.007946
+kielder_sptrsv,hold_slack_ns,0.008728
 kielder_sptrsv,max_delays_ns,1.75
 kielder_sptrsv,period_ns,1.25
-kielder_sptrsv,power_mw,74.088
-kielder_sptrsv,setup_slack_ns,0.007537
+kielder_sptrsv,power_mw,74.0941
+kielder_sptrsv,setup_slack_ns,0.007721
 kielder_sptrsv,synth_cells,75295
 kielder_sptrsv,timed_endpoints,33245
-kielder_sptrsv,wire_length_um,597408
+kielder_sptrsv,wire_length_um,598769
