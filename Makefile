@@ -126,13 +126,16 @@ ir-map:
 	    --limit-mv 21 --pixel-um 1 --out $(REPORTS)/6_final_ir_$${rail%:*}.png || exit 1; \
 	done
 
+# the chain order is listed, and compared with a listing named by CHAIN_REFERENCE
 PLACED ?= 3_place
+OFF_CHAIN_FLOPS ?= 19
 check-floorplan: $(RESULTS)/$(PLACED).odb
-	CHECK_DB=$(RESULTS)/$(PLACED).odb $(OPENROAD) -log $(LOGS)/check_floorplan.log tests/check_floorplan.tcl
+	OFF_CHAIN_FLOPS=$(OFF_CHAIN_FLOPS) CHAIN_LIST=$(REPORTS)/$(PLACED)_chains.txt $(if $(CHAIN_REFERENCE),CHAIN_REFERENCE=$(CHAIN_REFERENCE)) \
+	  CHECK_DB=$(RESULTS)/$(PLACED).odb $(OPENROAD) -log $(LOGS)/check_floorplan.log tests/check_floorplan.tcl
 
 # every finding of the floorplan check, shown on a faulty copy of the placed database
 check-floorplan-faults: $(RESULTS)/3_place.odb
-	tests/check_floorplan_faults.sh $(RESULTS)/3_place.odb $(BUILD)/faults
+	OFF_CHAIN_FLOPS=$(OFF_CHAIN_FLOPS) tests/check_floorplan_faults.sh $(RESULTS)/3_place.odb $(BUILD)/faults
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -145,13 +148,18 @@ verdict = tail -n 1 $(1) | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)( |$$)' || { ec
 # the project's own checks cover what the sign-off command does not measure
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 .PHONY: signoff signoff-run signoff-checks signoff-check-floorplan
-# it ends with the GDS hash, the host and the thread count, so that two builds compare at a glance
+# release 1.0.1 first, then revision 1.1 as an ECO on its final database, each signed off with its
+# own checks; each part ends with its GDS hash, and the first with the host and thread count, so that
+# two builds compare at a glance
+# the detailed routing of the ECO needs most of the memory, so nothing runs beside it
 signoff: views
 	$(MAKE) -k -j 2 signoff-run signoff-checks; status=$$?; \
 	  tail -n 40 build/signoff.log; \
 	  ( $(call verdict,build/signoff.log) ) || status=1; \
 	  flow/build_record.sh $(RESULTS) > $(REPORTS)/build_record.txt || status=1; \
-	  grep -E '^(host|threads|commit|gds):' $(REPORTS)/build_record.txt; exit $$status
+	  grep -E '^(host|threads|commit|gds):' $(REPORTS)/build_record.txt; \
+	  $(MAKE) eco1-signoff || status=1; \
+	  exit $$status
 
 signoff-run: views
 	mkdir -p $(LOGS)
@@ -197,6 +205,7 @@ include tests/check_regfile.mk
 include tests/check_timing_views.mk
 include eco/eco1.mk
 include eco/eco1_layout.mk
+include eco/eco1_signoff.mk
 
 ci-checks:
 	$(MAKE) cycles reset-x CYCLES_BUILD=$(CI)/cycles RESET_X_BUILD=$(CI)/reset_x

@@ -13,6 +13,9 @@ ifneq ($(abspath $(RESULTS)),$(abspath $(ECO1_RESULTS)))
 ECO1_START := $(RESULTS)/6_final.odb
 ECO1_START_NETLIST := $(RESULTS)/1_synth.v
 
+# the change is made on the block that was handed off as release 1.0.1, whose GDS had this hash
+ECO1_START_SHA256 ?= 1f22a9ddc85c953d5f66d63e24c854267592b5316f64e6550f72aa207586d657
+
 .PHONY: eco1-route eco1-layout eco1-check-functional eco1-rerouted
 eco1-route: $(ECO1_RESULTS)/5_2_route.odb
 
@@ -28,7 +31,9 @@ $(ECO1_SESSIONS): private LOGS := $(ECO1_RESULTS)/logs
 
 $(ECO1_RESULTS)/5_2_route.odb: $(ECO1_START) $(ECO1_START_NETLIST) $(ECO1_RESULTS)/1_synth.v \
     $(call eco1_key,functional,flow/setup.tcl eco/functional.tcl eco/netlist.tcl flow/eco_route.sh \
-    flow/eco_route.tcl,THREADS)
+    flow/eco_route.tcl,THREADS ECO1_START_SHA256) $(dir $(ECO1_START))6_final.gds
+	gds=$$(sha256sum < $(lastword $^) | cut -c 1-64); test "$$gds" = $(ECO1_START_SHA256) || \
+	  { echo "eco: $(lastword $^) has hash $$gds, not that of the release 1.0.1 hand-off"; exit 1; }
 	mkdir -p $(REPORTS) $(LOGS)
 	rm -f $(RESULTS)/5_2_route.spef $(REPORTS)/5_2_route_extracted.txt
 	ln -sf $(abspath $<) $(RESULTS)/eco_start.odb
