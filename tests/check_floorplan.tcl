@@ -354,6 +354,7 @@ proc scan_load {net} {
   return {}
 }
 set on_chain {}
+set chain_flops {}
 set lengths {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\\?\[(\d+)\\?\]$} [$bterm getName] -> bit]} continue
@@ -367,6 +368,7 @@ foreach bterm [$block getBTerms] {
         break
       }
       dict set on_chain [$object getName] $bit
+      dict lappend chain_flops $bit [$object getName]
       incr length
       set net [[$object findITerm QN] getNet]
     } elseif {$kind eq "port"} {
@@ -381,6 +383,30 @@ foreach bterm [$block getBTerms] {
   }
   lappend lengths $length
 }
+# chain order, written for a later revision and compared with an earlier one
+set chain_lines {}
+foreach bit [lsort -integer [dict keys $chain_flops]] {
+  lappend chain_lines "$bit [dict get $chain_flops $bit]"
+}
+if {[info exists ::env(CHAIN_LIST)]} {
+  set listing [open $::env(CHAIN_LIST) w]
+  puts $listing [join $chain_lines \n]
+  close $listing
+}
+if {[info exists ::env(CHAIN_REFERENCE)]} {
+  set listing [open $::env(CHAIN_REFERENCE)]
+  set reference [split [string trim [read $listing]] \n]
+  close $listing
+  if {[llength $reference] != [llength $chain_lines]} {
+    fail "[llength $chain_lines] chains, [llength $reference] in the reference"
+  }
+  foreach line $chain_lines expected $reference {
+    if {$line ne $expected} {
+      fail "chain [lindex [concat $line $expected] 0] differs from the reference"
+    }
+  }
+}
+
 # scan enable, through its buffer tree, at every scan flop and at the clock gates' test enable
 set enable_nets {}
 set queue [list [[$block findBTerm scan_en] getNet]]
@@ -425,6 +451,21 @@ if {[llength $lengths] != 16} {
   fail "chain lengths [lsort -unique -integer $lengths] differ by more than one"
 }
 
+# flops off the chains: the asynchronously cleared port flops and the synchronizers' first stages
+if {![info exists ::env(OFF_CHAIN_FLOPS)]} {
+  fail "OFF_CHAIN_FLOPS is not set"
+}
+set off_chain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|ASYNC_DFF)} $master]} {
+    incr off_chain
+  }
+}
+if {[info exists ::env(OFF_CHAIN_FLOPS)] && $off_chain != $::env(OFF_CHAIN_FLOPS)} {
+  fail "$off_chain flops off the chains, expected $::env(OFF_CHAIN_FLOPS)"
+}
+
 # threshold voltage mix: SLVT at most a quarter of the logic cells, fill, taps and end cells left out
 set logic_cells 0
 set slvt_cells 0
@@ -441,9 +482,9 @@ if {$slvt_share > 25.0} {
   fail [format "SLVT cells are %.1f%% of %d logic cells, above 25%%" $slvt_share $logic_cells]
 }
 
-puts [format "floorplan: die %.2f x %.2f um, utilization %.1f%% synthesized, %.1f%% final, %.1f%% with fill, %d of %d M7 tracks reserved, %d scan flops on %d chains of %s, SLVT %.1f%% of %d cells" \
+puts [format "floorplan: die %.2f x %.2f um, utilization %.1f%% synthesized, %.1f%% final, %.1f%% with fill, %d of %d M7 tracks reserved, %d scan flops on %d chains of %s, %d flops off the chains, SLVT %.1f%% of %d cells" \
   $die_width $die_height $utilization $final_utilization $filled_utilization $reserved $tracks $scan_flops [llength $lengths] \
-  [lsort -unique -integer $lengths] $slvt_share $logic_cells]
+  [lsort -unique -integer $lengths] $off_chain $slvt_share $logic_cells]
 if {$failures} {
   puts "CHECK FAIL: $failures findings"
   exit 1

@@ -28,8 +28,19 @@ faults=(
   "chain_break|is on no chain"
   "chain_balance|chain lengths .* differ by more than one"
   "chain_end|chain 0 ends on scan_out"
+  "chain_swap|chain 0 differs from the reference"
+  "off_chain|flops off the chains, expected"
   "slvt_share|SLVT cells are .* above 25%"
 )
+
+# chain order of the unaltered database, for the faults to be compared with
+OFF_CHAIN_FLOPS=${OFF_CHAIN_FLOPS:?flops off the chains} CHECK_DB=$database CHAIN_LIST=$logs/chains.txt \
+  openroad -exit -no_splash -no_init -threads 1 tests/check_floorplan.tcl > "$logs/reference.log" 2>&1
+if [ ! -s "$logs/chains.txt" ]; then
+  echo "no chain listing from the unaltered database, see $logs/reference.log"
+  exit 1
+fi
+export OFF_CHAIN_FLOPS CHAIN_REFERENCE=$logs/chains.txt
 
 # each fault, made in memory on the placed database, must give its own finding
 failed=0

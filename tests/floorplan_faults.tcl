@@ -205,6 +205,22 @@ switch $fault {
     $out0 connect $net1
     $out1 connect $net0
   }
+  chain_swap {
+    # chains 0 and 1 trade ports at both ends, so each stays whole but holds the other's flops
+    foreach direction {in out} {
+      set port0 [scan_port $direction 0]
+      set port1 [scan_port $direction 1]
+      set net0 [$port0 getNet]
+      set net1 [$port1 getNet]
+      $port0 disconnect
+      $port1 disconnect
+      $port0 connect $net1
+      $port1 connect $net0
+    }
+  }
+  off_chain {
+    odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] fault_flop
+  }
   slvt_share {
     set swapped 0
     foreach inst [$block getInsts] {
