@@ -1,4 +1,6 @@
-module reset_x_top;
+module reset_x_top #(
+  parameter logic [31:0] ID_VALUE
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -7,7 +9,10 @@ module reset_x_top;
   localparam int RESET_HCLK = 20;
   localparam int AHB_LIMIT = 32;
   localparam int REPORT_LIMIT = 20;
-  localparam logic [31:0] ID_VALUE = 32'h4B53_0104;
+  localparam logic [11:0] UNMAPPED_ADDRESS = 12'h024;
+
+  // from version 2 of ID on, an unmapped word is answered with ERROR
+  localparam logic UNMAPPED_ERROR = ID_VALUE[15:8] >= 8'h02;
 
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
@@ -125,8 +130,8 @@ module reset_x_top;
       if (core_clear_from >= 0.0 && $realtime >= core_clear_from && (mat_tready !== 1'b0 || sol_tvalid !== 1'b0)) begin
         finding($sformatf("core reset held but mat_tready=%b sol_tvalid=%b", mat_tready, sol_tvalid));
       end
-      if (fabric_set_from >= 0.0 && $realtime >= fabric_set_from && ahb_hreadyout !== 1'b1) begin
-        finding($sformatf("hresetn held but ahb_hreadyout=%b", ahb_hreadyout));
+      if (fabric_set_from >= 0.0 && $realtime >= fabric_set_from && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        finding($sformatf("hresetn held but ahb_hreadyout=%b ahb_hresp=%b", ahb_hreadyout, ahb_hresp));
       end
       #0.125;
     end
@@ -173,45 +178,49 @@ module reset_x_top;
     hresetn <= 1'b1;
   endtask
 
-  // AHB-Lite master, one transfer at a time
+  // AHB-Lite master, one transfer at a time, to mapped words only, so every cycle is OKAY
   task automatic ahb_wait_ready();
     int cycles = 0;
     do begin
       @(posedge hclk);
       cycles++;
+      if (ahb_hresp !== 1'b0) begin
+        finding($sformatf("ahb_hresp=%b in a transfer to a mapped word", ahb_hresp));
+      end
     end while (ahb_hreadyout !== 1'b1 && cycles < AHB_LIMIT);
     if (ahb_hreadyout !== 1'b1) begin
       finding($sformatf("AHB transfer not finished within %0d hclk cycles", AHB_LIMIT));
     end
   endtask
 
-  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+  task automatic ahb_address(input logic [11:0] address, input logic write);
     @(posedge hclk);
     #0.1;
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
-    ahb_hwrite = 1'b1;
+    ahb_hwrite = write;
     ahb_haddr = address;
-    ahb_wait_ready();
+  endtask
+
+  task automatic ahb_idle();
     #0.1;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwrite = 1'b0;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    ahb_address(address, 1'b1);
+    ahb_wait_ready();
+    ahb_idle();
     ahb_hwdata = data;
     ahb_wait_ready();
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
-    @(posedge hclk);
-    #0.1;
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = 1'b0;
-    ahb_haddr = address;
+    ahb_address(address, 1'b0);
     ahb_wait_ready();
-    #0.1;
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
+    ahb_idle();
     ahb_wait_ready();
     data = ahb_hrdata;
   endtask
@@ -428,6 +437,27 @@ module reset_x_top;
     repeat (8) @(posedge core_clk);
     send_tile();
     expect_final(finals + 1);
+
+    // fabric reset in the first response cycle of a read of an unmapped word
+    // release 1.0 is in its read wait state there, with ahb_hresp low
+    phase = "fabric reset in a response";
+    ahb_address(UNMAPPED_ADDRESS, 1'b0);
+    @(posedge hclk);
+    ahb_idle();
+    #0.2;
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== UNMAPPED_ERROR) begin
+      finding($sformatf("first response cycle has ahb_hreadyout=%b ahb_hresp=%b, expected 0 and %b",
+                        ahb_hreadyout, ahb_hresp, UNMAPPED_ERROR));
+    end
+    #0.1;
+    assert_fabric();
+    repeat (RESET_HCLK) @(posedge hclk);
+    #0.2;
+    release_fabric();
+
+    // the first read is sampled before the synchronizer releases, so it is held
+    phase = "after fabric reset in a response";
+    check_registers(1'b0);
 
     phase = "end";
     if (samples == 0) begin
