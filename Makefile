@@ -198,8 +198,10 @@ include tests/check_timing_views.mk
 include eco/eco1.mk
 include eco/eco1_layout.mk
 
-ci-checks:
-	$(MAKE) cycles reset-x CYCLES_BUILD=$(CI)/cycles RESET_X_BUILD=$(CI)/reset_x
+# the copy is made here, once, because ci-eco1 runs beside and needs it too
+ci-checks: $(ECO1_COPY)
+	$(MAKE) cycles reset-x eco1-reset-x CYCLES_BUILD=$(CI)/cycles RESET_X_BUILD=$(CI)/reset_x \
+	  ECO1_RESET_X_BUILD=$(CI)/eco1_reset_x
 	tests/eco_bars.sh $(CI)/eco_bars
 
 # every chain shifted through the netlist of the legalized placement

@@ -50,6 +50,15 @@ $(ECO1_RESULTS)/1_synth.v: $(call eco1_key,1_synth,$(ECO1_RTL_FILES) flow/synth.
     | $(ECO1_REPORTS) $(ECO1_LOGS)
 	$(RESOURCES) yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 
+# four-state reset simulation of the copy, with the ID of revision 1.1
+ECO1_ID ?= 4B530204
+ECO1_RESET_X_BUILD ?= $(ECO1_BUILD)/reset_x
+
+.PHONY: eco1-reset-x
+eco1-reset-x: $(ECO1_COPY)
+	BUILD_DIR=$(abspath $(ECO1_RESET_X_BUILD)) FRONTEND=$(RESET_X_FRONTEND) ID_VALUE=$(ECO1_ID) \
+	  RTL_DIR=$(ECO1_SOURCE)/rtl DESIGN_JSON=$(ECO1_SOURCE)/design.json tests/reset_x/run
+
 # continuous integration of the copy's sources
 ci-eco1: $(ECO1_COPY)
 	mkdir -p $(CI)

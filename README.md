@@ -189,9 +189,9 @@ registers, with ID 0x4B530204, as a functional ECO on the release 1.0.1 database
 description, section "Registers"). The RTL and bench changes are patches in `eco/`, which
 `make eco1-copy` applies to a copy under `build/eco1/src`, and the ECO stage and its sign-off
 configuration `signoff/kielder_sptrsv_eco1.toml` follow the frozen design's flow. `make ci` runs the
-lock, design, bench, mutants and coverage of the patched copy. The configuration's `[frozen]` table
-and goals, the ECO on R2's database and the 1.1 release build have not been run, so revision 1.1 is
-not signed off and nothing of it is released.
+lock, design, bench, mutants and coverage of the patched copy, and its four-state reset simulation.
+The configuration's `[frozen]` table and goals, the ECO on R2's database and the 1.1 release build
+have not been run, so revision 1.1 is not signed off and nothing of it is released.
 
 ## RTL freeze
 
@@ -249,8 +249,9 @@ The test command is `make ci`, which `.ci/run` calls after installing its packag
 with its floorplan and scan check, a shift through every scan chain of that netlist, `signoff run
 --early` on the placed database, the comparison of RTL update and solution cycles with the model
 (`make cycles`, which also measures the readiness path on the chain tile), the four-state reset
-simulation (`make reset-x`), and the post-route stage's bar check on reports that meet each bar,
-miss it by the least step or cannot be read (`tests/eco_bars.sh`).
+simulation of release 1.0 and of revision 1.1's patched copy (`make reset-x`, `make eco1-reset-x`),
+and the post-route stage's bar check on reports that meet each bar, miss it by the least step or
+cannot be read (`tests/eco_bars.sh`).
 
 `make signoff` rebuilds the level from the committed files to GDS and the hand-off views, and runs
 the whole `signoff run` with `--record` beside the project's own checks. It runs outside CI, and
