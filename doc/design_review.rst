@@ -262,7 +262,9 @@ yet in place is marked pending.
      - The response flop is cleared asynchronously by ``hresetn`` (DR-13).
      - Bench run registers of revision 1.1 (``hresetn`` asserted early and late in the address
        phase and in each ERROR cycle, and ``ahb_hresp`` checked 10 ps after every fall of
-       ``hresetn`` in every run). Pending: four-state reset simulation of revision 1.1
+       ``hresetn`` in every run), and the four-state reset simulation of revision 1.1
+       (``make eco1-reset-x``), with ``hresetn`` asserted in the first ERROR cycle of a read of
+       0x024 and ``ahb_hresp`` held at 0 for as long as ``hresetn`` is low
    * - DR-17
      - ``hresetn`` rises and a write to 0x024 is sampled on the first edge, while the synchronized
        release is still pending. A decision flop reset synchronously from the synchronized reset is
