@@ -50,6 +50,15 @@ final beat is queued for output, and FINISH lasts until that beat is accepted. E
 one included, ends with one beat carrying ``sol_tlast``. The port formats, the register map and the
 error codes are given in the interface description.
 
+Revision 1.1 answers a read or write of an unmapped word (0x024 to 0xFFC), and a write to ID, ERROR,
+TILE, SOLVE_CYCLES, UPDATES or TILES, with the AHB-Lite ERROR response, and the transfer has no
+other effect. Reads of mapped words and writes to CTRL, EVENT and STATUS are answered OKAY as
+before. The response cycles are given in the interface description, section "Registers". ID reads
+0x4B530204 (version 0x02, LANES 4). Releases 1.0 and 1.0.1, which share one RTL, answer every
+transfer with OKAY and tie ``ahb_hresp`` low. They drop a write to a read-only register or to an
+unmapped word without a wait state, return 0 for a read of an unmapped word after one wait state,
+and read 0x4B530104 as ID.
+
 
 Units
 -----
@@ -668,14 +677,14 @@ A fabric reset alone has the following outcome.
 asynchronously by ``hresetn`` itself rather than by its synchronizer. While ``hresetn`` is low, with
 or without ``hclk``, ``ahb_hreadyout`` is therefore high and no transfer is captured. The captured
 address and direction have no reset, because they are used only with the valid bit.
-``ahb_hreadyout`` is high except in the wait state of a read and while a transfer captured before
-the release is held. The register logic stays in reset until the synchronizer releases, on the
-second rising edge of ``hclk`` after ``hresetn`` rises. A transfer whose address phase is sampled on
-one of those two edges is captured with a mark, and ``ahb_hreadyout`` goes low on that edge. It
-stays low until the first cycle after the release, in which a read fetches its data. The transfer
-then completes in the next cycle with ``ahb_hreadyout`` high, and a write takes effect at its end. A
-transfer is therefore never lost or answered OKAY without effect because the register logic was in
-reset.
+``ahb_hreadyout`` is high except in the wait state of a read, in the first cycle of an ERROR
+response (revision 1.1), and while a transfer captured before the release is held. The register
+logic stays in reset until the synchronizer releases, on the second rising edge of ``hclk`` after
+``hresetn`` rises. A transfer whose address phase is sampled on one of those two edges is captured
+with a mark, and ``ahb_hreadyout`` goes low on that edge. It stays low until the first cycle after
+the release, in which a read fetches its data. The transfer then completes in the next cycle with
+``ahb_hreadyout`` high, and a write takes effect at its end. A transfer is therefore never lost or
+answered OKAY without effect because the register logic was in reset.
 
 ``ahb_hreadyout`` and the valid and mark bits are ``DFFASRHQNx1`` cells, so the release of
 ``hresetn`` has recovery and removal checks against ``hclk`` at them. A check can fail only on an edge that samples a transfer, because
@@ -683,6 +692,17 @@ on any other edge their data inputs equal their reset values. The AHB-Lite rules
 ``hresetn`` after a rising edge of ``hclk``, and a master reset by the same ``hresetn`` presents its
 first transfer one cycle later at the earliest. Timing analysis checks the release with the input
 delay of the AHB-Lite port.
+
+Revision 1.1 adds one flop in ``ahb_regs``, which drives ``ahb_hresp``. It is a ``DFFASRHQNx1`` that
+``hresetn`` itself clears asynchronously, as it sets ``ahb_hreadyout``, and ``ahb_hresp`` is
+therefore low from the assertion of ``hresetn`` on and for as long as it stays low, with or without
+``hclk``. A fabric reset that asserts during an ERROR response ends it at once, and the abandoned
+transfer gets no further ERROR cycle. The synchronized reset gates the flop's data input. A transfer
+held across the release therefore has OKAY wait cycles, and its ERROR response takes one cycle more
+than an OKAY one (see the interface description, section "Shared resources and order"). The same
+gating holds the data input at the reset value on every edge before the release, so the recovery and
+removal checks at this flop cannot fail on a sampled transfer. In release 1.0 ``ahb_hresp`` is tied
+low and has no flop.
 
 
 Clock-domain crossings
@@ -756,12 +776,16 @@ test enable of all clock gates, which keeps the gated clocks running during shif
 
 There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, balanced within one flop and
 stitched after placement in placement order. ``scan_out`` is tied to zero in the RTL. A chain that
-passes from one clock domain to the other gets a lock-up latch at that point. Because ASAP7 has no
-scan flop with an asynchronous reset, the reset synchronizers, the asynchronously cleared
-``mat_tready`` and ``sol_tvalid`` flops, and ``ahb_hreadyout`` with the valid and mark bits of the
-AHB address-phase capture stay off the chains. The ``sync_bit`` flops stay off the chains as well,
-and no chain ends on a synchronizer first stage. The flop count of each chain is recorded in the
-runs record.
+passes from one clock domain to the other gets a lock-up latch at that point.
+
+Because ASAP7 has no scan flop with an asynchronous set or reset, every asynchronously cleared or
+set flop stays off the chains. In release 1.0 these are the two flops of each reset synchronizer,
+``mat_tready``, ``sol_tvalid``, and ``ahb_hreadyout`` with the valid and mark bits of the AHB
+address-phase capture, nine in all. The first stage of each of the ten ``sync_bit`` synchronizers
+is a plain flop off the chains as well, while its second stage is a scan flop on a chain. Release
+1.0 has 19 flops off the chains. Revision 1.1 adds the asynchronously cleared ``ahb_hresp`` flop
+and has 20 off the chains, and its 16 chains are those of release 1.0. The flop count of each chain
+is recorded in the runs record.
 
 
 Memories
