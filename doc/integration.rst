@@ -135,6 +135,12 @@ The matrix stream faces the memory fabric, and the solution stream abuts the vec
 land on registers except ``sol_tready``, which drives the output register's load enable directly,
 and outputs come from registers.
 
+``ahb_hresp`` is constant 0 in releases 1.0 and 1.0.1, where a tie cell drives the pin and no port
+buffer is placed. In revision 1.1 it switches and comes from a register through a port buffer of the
+same master as the buffer of ``ahb_hreadyout``. The pin keeps its place and its 1.1 ns output
+budget. A top level that left the response of release 1.0 unconnected must connect it for revision
+1.1.
+
 Pin map
 ~~~~~~~
 
@@ -270,9 +276,9 @@ Resets
 
 ``core_rst_n`` and ``hresetn`` are asynchronous, active low, and each has a two-flop synchronizer in
 its own domain that clears at once and releases on the second rising edge of its clock after the
-reset rises. ``hresetn`` also acts directly on three flops of the AHB-Lite port (see "AHB-Lite
-during a fabric reset"). Either can be asserted alone, in mid-traffic, and the block gives the
-outcome below.
+reset rises. ``hresetn`` also acts directly on three flops of the AHB-Lite port, and in revision
+1.1 on a fourth, the ``ahb_hresp`` flop (see "AHB-Lite during a fabric reset"). Either can be
+asserted alone, in mid-traffic, and the block gives the outcome below.
 
 .. list-table::
    :header-rows: 1
@@ -290,9 +296,9 @@ outcome below.
        release the loader drops matrix beats until the next header beat.
    * - ``hresetn`` alone
      - The registers return to their reset values, and ``CTRL.ENABLE`` falls. ``ahb_hreadyout``
-       is high from the assertion on. A tile in progress finishes and its solution is sent. No new
-       tile is taken until software sets ``CTRL.ENABLE`` again. No control event is created or
-       repeated.
+       is high from the assertion on, and in revision 1.1 ``ahb_hresp`` is low. A tile in progress
+       finishes and its solution is sent. No new tile is taken until software sets ``CTRL.ENABLE``
+       again. No control event is created or repeated.
 
 The top level must meet the following conditions.
 
@@ -358,6 +364,13 @@ in reset, is held with ``ahb_hreadyout`` low until that logic has left reset, an
 The interconnect must therefore build ``ahb_hready`` from the ``ahb_hreadyout`` of the selected
 slave. A data phase in progress when ``hresetn`` asserts is abandoned, and a write in it takes no
 effect.
+
+In revision 1.1 ``hresetn`` also clears the ``ahb_hresp`` flop directly. ``ahb_hresp`` is low from
+the assertion on and for as long as ``hresetn`` is low, and a response in progress, an ERROR
+included, ends at once. A transfer held across the release gets OKAY wait states, with
+``ahb_hreadyout`` and ``ahb_hresp`` low, until the first cycle after the release. Its response
+follows, one cycle for OKAY and two for ERROR, as the interface description gives it (section
+"Shared resources and order").
 
 Because ``hresetn`` reaches these flops directly, its release has recovery and removal checks
 against ``hclk`` at them, and the block times it with the AHB-Lite input budget. A master reset by
@@ -583,7 +596,10 @@ in all. Every chain was shifted through in a gate-level simulation of the final 
 The flops off the chains are the four flops of the two reset synchronizers, the first stages of the
 ten ``sync_bit`` synchronizers, the asynchronously cleared ``mat_tready`` and ``sol_tvalid`` flops,
 and ``ahb_hreadyout`` with the valid and mark bits of the AHB-Lite address-phase capture, 19 flops
-in all. The second stages of the synchronizers are on the chains.
+in all. The second stages of the synchronizers are on the chains. Revision 1.1 adds the
+asynchronously cleared ``ahb_hresp`` flop, which stays off the chains, and has 20 flops off the
+chains. Its ECO leaves the chains, their lengths and their lock-up latches as in run R2, and no
+revision 1.1 database has been checked for that yet.
 
 In ``shift`` mode both clocks run at 100 MHz from one tester clock, in phase, ``scan_en`` is 1 and
 both resets are held high. ``scan_en`` also enables every clock gate inside the block, and it must
