@@ -207,8 +207,10 @@ include eco/eco1.mk
 include eco/eco1_layout.mk
 include eco/eco1_signoff.mk
 
-ci-checks:
-	$(MAKE) cycles reset-x CYCLES_BUILD=$(CI)/cycles RESET_X_BUILD=$(CI)/reset_x
+# the copy is made here, once, because ci-eco1 runs beside and needs it too
+ci-checks: $(ECO1_COPY)
+	$(MAKE) cycles reset-x eco1-reset-x CYCLES_BUILD=$(CI)/cycles RESET_X_BUILD=$(CI)/reset_x \
+	  ECO1_RESET_X_BUILD=$(CI)/eco1_reset_x
 	tests/eco_bars.sh $(CI)/eco_bars
 
 # every chain shifted through the netlist of the legalized placement
