@@ -1143,3 +1143,48 @@ Cell count after placement
 Placement adds hold buffers on macro inputs (about 55 ps of hold each at the fast corner) and on
 scan paths, port buffers and the clock trees, likely 5,000 to 8,500 cells in all. The placed count
 is reported beside the synthesized one in the runs record.
+
+Revision 1.1 change bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.1 is made as an ECO on the final database of release 1.0.1, and its sign-off holds the
+result to that database with the ports, pin shapes, pin order, outline, the place of every start
+cell and the clock tree kept. The change itself is counted by the functional stage on that database
+(run E1, before any routing): 72 cells added (the 69 cells of the new fan-in cones of
+``ahb_hrdata[8]``, ``ahb_hrdata[9]``, ``ahb_hreadyout`` and ``ahb_hresp``, the ``ahb_hresp`` flop,
+its tie cell and the ``ahb_hresp`` port buffer), 16 cells removed (the old cones, and the tie cell and
+buffer that held ``ahb_hresp`` low), and 135 nets whose wires it removes.
+
+The post-route rounds that follow add hold buffers and swap thresholds, and remove no cell. They
+added 19 buffers in run C2 (one round), 13 in run R1 (two rounds) and 16 in run R2 (one round). The
+sign-off comparison of R2's round with its own start found 16 cells added, 2 resized, none removed
+or moved, and 61 nets rerouted for the 36 nets whose wires the round removed, so the detailed router
+changes about 1.7 nets for each net it is given. Fill is not counted. The allowance for the rounds
+is two rounds of the largest seen, 40 buffers, with 61 / 16 = 3.8 nets rerouted for each buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Change
+     - Post-route allowance
+     - Bound
+   * - ``cells_moved``
+     - 0
+     - 0
+     - 0
+   * - ``cells_added``
+     - 72
+     - 40
+     - 112
+   * - ``cells_removed``
+     - 16
+     - 0
+     - 16
+   * - ``nets_rerouted``
+     - 230 (135 x 1.7)
+     - 155 (40 x 3.8)
+     - 385
+
+Every other target of release 1.0 holds for revision 1.1 in both modes, and the utilization stays
+below that of release 1.0.1 plus 0.1%.

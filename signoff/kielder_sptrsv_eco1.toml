@@ -196,3 +196,43 @@ to = ["u_regs.shadow", "u_regs.shadow_busy", "u_regs.shadow_solving"]
 reason = "the core loads the snapshot when a request arrives and holds it while its acknowledge is high, and hclk copies it once that acknowledge has passed its synchronizer"
 
 # frozen layout of release 1.0.1 and the ECO's own goals
+[frozen]
+start = "build/kielder_sptrsv/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_020_",
+  "u_regs.ahb_hrdata[8]$_SDFFCE_PN0P__D_BUFx2_ASAP7_75t_SL_Y",
+  "u_regs.ahb_hrdata[9]$_SDFFCE_PN0P__D_OAI22x1_ASAP7_75t_R_Y",
+  "u_regs.ahb_hreadyout$_DFF_PN1__D_AND2x2_ASAP7_75t_R_Y",
+  "_020__2680",
+  "u_regs.ahb_hrdata[8]$_SDFFCE_PN0P__D_BUFx2_ASAP7_75t_SL_Y_A_OA211x2_ASAP7_75t_SL_Y",
+  "u_regs.ahb_hrdata[9]$_SDFFCE_PN0P__D_OAI22x1_ASAP7_75t_R_Y_B2_AOI22x1_ASAP7_75t_R_Y",
+  "u_regs.ahb_hreadyout$_DFF_PN1__D_AND2x2_ASAP7_75t_R_Y_A_OR4x1_ASAP7_75t_R_Y",
+  "u_regs.ahb_hwrite_AO21x1_ASAP7_75t_R_A2",
+  "u_regs.ahb_hrdata[8]$_SDFFCE_PN0P__D_BUFx2_ASAP7_75t_SL_Y_A_OA211x2_ASAP7_75t_SL_Y_C_AO221x1_ASAP7_75t_SL_Y",
+  "u_regs.ahb_hrdata[9]$_SDFFCE_PN0P__D_OAI22x1_ASAP7_75t_R_Y_B2_AOI22x1_ASAP7_75t_R_Y_B1_OAI22x1_ASAP7_75t_R_Y",
+  "u_regs.ahb_hrdata[8]$_SDFFCE_PN0P__D_BUFx2_ASAP7_75t_SL_Y_A_OA211x2_ASAP7_75t_SL_Y_C_AO221x1_ASAP7_75t_SL_Y_B1_OAI22x1_ASAP7_75t_R_Y",
+  "u_regs.ahb_hrdata[9]$_SDFFCE_PN0P__D_OAI22x1_ASAP7_75t_R_Y_B2_AOI22x1_ASAP7_75t_R_Y_B1_OAI22x1_ASAP7_75t_R_Y_B1_AO21x1_ASAP7_75t_R_Y",
+  "u_regs.ahb_hrdata[8]$_SDFFCE_PN0P__D_BUFx2_ASAP7_75t_SL_Y_A_OA211x2_ASAP7_75t_SL_Y_C_AO221x1_ASAP7_75t_SL_Y_B1_OAI22x1_ASAP7_75t_R_Y_B1_AO21x1_ASAP7_75t_R_Y",
+  "u_regs.ahb_hrdata[9]$_SDFFCE_PN0P__D_OAI22x1_ASAP7_75t_R_Y_B2_AOI22x1_ASAP7_75t_R_Y_B1_OAI22x1_ASAP7_75t_R_Y_B1_AO21x1_ASAP7_75t_R_Y_B_AND2x2_ASAP7_75t_R_Y",
+  "u_regs.ahb_hrdata[8]$_SDFFCE_PN0P__D_BUFx2_ASAP7_75t_SL_Y_A_OA211x2_ASAP7_75t_SL_Y_C_AO221x1_ASAP7_75t_SL_Y_B1_OAI22x1_ASAP7_75t_R_Y_B1_AO21x1_ASAP7_75t_R_Y_B_AND2x2_ASAP7_75t_R_Y",
+  "u_regs.ahb_hresp$_DFF_PN0_"
+]
+reason = "the sixteen cells that the change replaces leave the layout: the tie cell and buffer that held ahb_hresp low and the old fan-in cones of ahb_hrdata[8], ahb_hrdata[9] and ahb_hreadyout; the new ahb_hresp flop joins the hclk leaf of ahb_hreadyout as a sink of the clock tree"
+
+# bounds written in the specification, section "Revision 1.1 change bounds", before the ECO was run
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 112
+
+[[goal]]
+figure = "cells_removed"
+max = 16
+
+[[goal]]
+figure = "nets_rerouted"
+max = 385
