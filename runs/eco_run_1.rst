@@ -1,0 +1,111 @@
+ECO run E1
+==========
+
+Run E1 is the first run of revision 1.1's functional ECO on a rebuilt release 1.0.1 database. It ran
+in the main checkout on one host (AMD EPYC, family 23, 15 cores, 47 GB) at 10 threads. The 1.0.1
+block was built from an empty build folder with ``make views`` at commit 1932749, whose flow files
+are those of the release commit da96887, and the ECO with ``make eco1-layout`` at commit bb96d8f,
+after the change bounds had been committed (81eb383).
+
+The rebuilt 1.0.1 block
+-----------------------
+
+Every database through detailed routing had R2's hash, except the global-route databases, which
+differ in the same pin-access bytes as in R2's other builds (see the record of run R2). The final
+database had R2's hash (961bab26), and the GDS had that of the release 1.0.1 hand-off, which the ECO
+stage checks before it starts::
+
+    1f22a9ddc85c953d5f66d63e24c854267592b5316f64e6550f72aa207586d657  build/kielder_sptrsv/6_final.gds
+
+The post-route stage printed R2's lines, one round with 2 threshold swaps and 16 hold buffers. The
+floorplan check on the final database found 16 chains of 490 and 491 flops and 19 flops off the
+chains. The sign-off run of 1.0.1 was not repeated on this build, since its GDS is the one that R2
+signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Wall time (min)
+     - Peak memory (GB)
+   * - ``1_synth``
+     - 3.8
+     - 0.3
+   * - ``2_1_floorplan``, ``2_2_power_grid``
+     - 1.0, 0.6
+     - 1.1, 1.2
+   * - ``3_1_place``, ``3_2_place_repair``
+     - 6.6, 6.2
+     - 2.7, 2.3
+   * - ``4_cts``
+     - 46.0
+     - 3.0
+   * - ``5_1_grt``, ``5_1_grt_shift``
+     - 48.0, 5.8
+     - 4.2, 3.7
+   * - ``5_2_route``, its extraction
+     - 79.9, 4.3
+     - 28.8, 2.7
+   * - Post-route round 1: repair, routing, extraction
+     - 9.9, 35.3, 3.7
+     - 5.2, 29.9, 2.7
+   * - ``6_final`` and the views
+     - 20.8 in all
+     - 2.7
+
+The clock tree and global routing ran beside a CI run of the same commit, which slowed them against
+R2 (32.9 and 39.9 min there).
+
+Measuring the post-route rounds
+-------------------------------
+
+Before the ECO ran, the sign-off comparison (``signoff run --only frozen``) held the database after
+the post-route round to the database before it, with a configuration that differs from revision
+1.1's only in its start and final databases::
+
+    PASS  frozen       6 of 6 items passed, 218 s
+    figures: cells_added=16 cells_removed=0 cells_resized=2 cells_moved=0 nets_rerouted=61
+
+The round had taken the wires off 36 nets. From these figures and the buffer counts of runs C2, R1
+and R2, the bounds of revision 1.1 were derived and committed in the specification, section
+"Revision 1.1 change bounds", before the ECO was started.
+
+Functional stage
+----------------
+
+``eco/functional.tcl`` on the final database, from ``build/eco1/kielder_sptrsv/logs/5_2_route_functional.log``::
+
+    eco: 3 changed registers: {u_regs.ahb_hrdata[8]} {u_regs.ahb_hrdata[9]} u_regs.ahb_hreadyout
+    eco: 1 added registers: u_regs.ahb_hresp
+    eco: 1 changed output ports: ahb_hresp
+    eco: 69 cells in the cones
+    eco: 72 cells added, 16 removed
+    eco: 1384 fill cells taken out around the new cells
+    eco: new cells placed 1.1 um from their targets at most
+    eco: 135 nets to route again
+    eco: utilization 56.271%, 56.253% at the start
+
+The stage took 5.7 min and 4.5 GB. The ``ahb_hrdata[8]`` and ``[9]`` cones change because the
+read of ID's version field moves from 1 to 2. The added cells are the 69 cone cells, the
+``ahb_hresp`` flop (``DFFASRHQNx1``), the tie cell on its set pin and the ``ahb_hresp`` port buffer
+(``BUFx2``, the master on ``ahb_hreadyout``). The 16 removed cells are the replaced cone cells and
+the tie cell and buffer that held ``ahb_hresp`` low. The change list is in
+``reports/5_2_route_functional.txt`` of the copy's build.
+
+``eco/check_functional.tcl`` on the placed change passed::
+
+    check functional: u_regs.ahb_hresp clock at slow 100.0 ps, port registers 94.0 to 100.0 ps, mean 97.2 ps
+    check functional: u_regs.ahb_hresp clock at fast 48.2 ps, port registers 44.4 to 48.2 ps, mean 46.5 ps
+    check functional: new paths, setup 974.0 ps at SS, hold 21.2 ps at FF
+
+Routing of the change
+---------------------
+
+The first detailed routing of the 136 unwired nets stopped after two iterations (31 min, 30.1 GB,
+40 violations left) with no access point on a pin that the change did not touch::
+
+    [ERROR DRT-1231] Pin u_regs.ahb_hrdata\[13\]$_SDFFCE_PN0P_/SI does not have access point
+    eco route: attempt 1 stopped with no access point on: u_regs.ahb_hrdata\[13\]$_SDFFCE_PN0P_/SI
+
+The flop lies beside the new cells. ``flow/eco_route.sh`` took the wires off that pin's net and
+started a second attempt, as it did in run R1.

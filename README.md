@@ -190,8 +190,18 @@ description, section "Registers"). The RTL and bench changes are patches in `eco
 `make eco1-copy` applies to a copy under `build/eco1/src`, and the ECO stage and its sign-off
 configuration `signoff/kielder_sptrsv_eco1.toml` follow the frozen design's flow. `make ci` runs the
 lock, design, bench, mutants and coverage of the patched copy, and its four-state reset simulation.
-The configuration's `[frozen]` table and goals, the ECO on R2's database and the 1.1 release build
-have not been run, so revision 1.1 is not signed off and nothing of it is released.
+
+The configuration's `[frozen]` table keeps the ports, pin shapes, pin order, outline, placement and
+clock tree of the 1.0.1 final database, and its goals bound the change (specification, section
+"Revision 1.1 change bounds"): no cell moved, at most 112 cells added, 16 removed and 385 nets
+rerouted. `make signoff` now rebuilds 1.0.1, signs it off, checks that its GDS has the hash of the
+1.0.1 hand-off, applies the ECO (`make eco1-layout`) and signs off revision 1.1 with the checks of
+1.0.1 on its database (`make eco1-signoff`).
+
+The first ECO run, E1 in [runs/eco_run_1.rst](runs/eco_run_1.rst), rebuilt 1.0.1 with the hand-off's
+GDS hash and made the functional change (72 cells added, 16 removed, 135 nets to route again). Its
+routing and post-route rounds, the 1.1 sign-off run and the release build of 1.1 have not finished,
+so revision 1.1 is not signed off and nothing of it is released.
 
 ## RTL freeze
 
