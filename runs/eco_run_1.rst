@@ -98,6 +98,21 @@ the tie cell and buffer that held ``ahb_hresp`` low. The change list is in
     check functional: u_regs.ahb_hresp clock at fast 48.2 ps, port registers 44.4 to 48.2 ps, mean 46.5 ps
     check functional: new paths, setup 974.0 ps at SS, hold 21.2 ps at FF
 
+The sign-off comparison of this placed database with the 1.0.1 final database (``signoff run
+--only frozen,goals`` on a copy of revision 1.1's configuration that names the placed database)
+found the frozen exceptions exact and the change within its bounds before any routing::
+
+    PASS  frozen       7 of 7 items passed, 204 s
+            pass listed: 0 frozen.except names that match no change
+            note: placement: frozen.except allows 16 changes
+            note: clock_tree: frozen.except allows 1 changes
+            pass cells_moved: 0 (at most 0)
+            pass cells_added: 72 (at most 112)
+            pass cells_removed: 16 (at most 16)
+            pass nets_rerouted: 80 (at most 385)
+
+The goals of release 1.0 (throughput and die area) had no figure in that partial run.
+
 Routing of the change
 ---------------------
 
