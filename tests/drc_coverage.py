@@ -62,17 +62,21 @@ def drawn_squares(folder, die):
                 gates += db.Region(cell.begin_shapes_rec(index))
         if gates.is_empty():
             continue
+        # the stream holds whole shapes within 0.6 um of its window and one tap cell beside it, so the
+        # window is the square that holds most of its gate area
         box = gates.bbox().to_dtype(layout.dbu)
-        centre = box.center()
-        column = min(int((centre.x - die[0]) // pitch_x), columns - 1)
-        line = min(int((centre.y - die[1]) // pitch_y), lines - 1)
-
-        # the stream holds whole shapes within 0.6 um of its window, so its gates reach at most a
-        # cell's width further; a window that holds cells only at one edge could be read as its neighbour
-        square = db.DBox(die[0] + column * pitch_x, die[1] + line * pitch_y,
-                         die[0] + (column + 1) * pitch_x, die[1] + (line + 1) * pitch_y)
-        if not square.enlarged(2.0, 2.0).contains(box):
-            raise SystemExit(f"drc coverage: the gates of {path} ({box}) do not lie around one window")
+        total = gates.area()
+        best = None
+        for column in range(max(int((box.left - die[0]) // pitch_x), 0), min(int((box.right - die[0]) // pitch_x) + 1, columns)):
+            for line in range(max(int((box.bottom - die[1]) // pitch_y), 0), min(int((box.top - die[1]) // pitch_y) + 1, lines)):
+                square = db.DBox(die[0] + column * pitch_x, die[1] + line * pitch_y,
+                                 die[0] + (column + 1) * pitch_x, die[1] + (line + 1) * pitch_y)
+                inside = (gates & db.Region(square.enlarged(1.0, 1.0).to_itype(layout.dbu))).area()
+                if best is None or inside > best[0]:
+                    best = (inside, column, line)
+        inside, column, line = best
+        if inside < 0.9 * total:
+            raise SystemExit(f"drc coverage: {path} holds {100.0 * inside / total:.0f}% of its gate area in one window")
         squares.add((column, line))
     return squares, pitch_x, pitch_y, len(files)
 
