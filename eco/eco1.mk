@@ -39,8 +39,6 @@ $(ECO1_COPY) &: $(call eco1_key,copy,$(ECO1_FROZEN) $(ECO1_PATCHES) eco/copy_des
 	$(PYTHON_EXE) eco/copy_design.py $(ECO1_SOURCE)
 
 # synthesis of the copy with the script and settings of the frozen design
-# a make run on the copy's results folder has the Makefile's own rules for these targets
-ifneq ($(abspath $(RESULTS)),$(abspath $(ECO1_RESULTS)))
 $(ECO1_REPORTS) $(ECO1_LOGS):
 	mkdir -p $@
 
@@ -51,7 +49,6 @@ $(ECO1_RESULTS)/1_synth.v: RTL_FILES := $(ECO1_RTL_FILES)
 $(ECO1_RESULTS)/1_synth.v: $(call eco1_key,1_synth,$(ECO1_RTL_FILES) flow/synth.tcl,SYNTH_ABC SYNTH_ARGS SYNTH_PERIOD_PS) \
     | $(ECO1_REPORTS) $(ECO1_LOGS)
 	$(RESOURCES) yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
-endif
 
 # four-state reset simulation of the copy, with the ID of revision 1.1
 ECO1_ID ?= 4B530204
