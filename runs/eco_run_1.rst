@@ -123,4 +123,58 @@ The first detailed routing of the 136 unwired nets stopped after two iterations 
     eco route: attempt 1 stopped with no access point on: u_regs.ahb_hrdata\[13\]$_SDFFCE_PN0P_/SI
 
 The flop lies beside the new cells. ``flow/eco_route.sh`` took the wires off that pin's net and
-started a second attempt, as it did in run R1.
+started a second attempt, as it did in run R1. The second attempt routed the 137 nets in 34 min
+(29.4 GB), from 197 violations after the first iteration to none after the fourth.
+
+Post-route stage
+----------------
+
+The extraction of the routed change met every bar of the stage, so its round repaired nothing and
+passed the database through::
+
+    5_2_route extracted: setup wns 7.7 ps, tns 0.0 ps, hold wns 9.3 ps, slew 0, capacitance 0
+    eco before: setup wns 7.7 ps, tns 0.0 ps, hold wns 8.4 ps, slew 0, capacitance 0
+    eco: nothing to repair, 5_2_route goes through unchanged
+    eco bars: met, setup 7.7 ps, hold 9.3 ps, no slew or capacitance violation
+
+So the post-route allowance of the bounds was not used. The final database and the views of revision
+1.1 were then written by the Makefile's own rules on the copy's build.
+
+.. image:: e1_layout.png
+
+The final layout of revision 1.1. The change lies in the north middle, beside the AHB-Lite registers.
+
+A fault in the make rules
+-------------------------
+
+Commit bb96d8f left the copy's synthesis rules out of a make run on the copy's own folder. A later
+``make eco1-signoff`` then walked the Makefile's stage chain there down to ``1_synth.v``, and
+synthesized the release 1.0 RTL over the copy's netlist. It was stopped in the final stage. By then the post-route stage had repeated its pass-through and
+rewritten its databases, each of the size it had before, while the final database and the views were
+left as they were.
+Commit a59f7eb reverts bb96d8f, the copy's netlist was synthesized again from the patched RTL (same
+size, 68,979,684 bytes), and the sign-off run and checks below were started by hand with the
+commands of ``eco/eco1_signoff.mk``, so that make did not walk the chain again. Why make considers
+``1_synth.v`` below a target that ``-o`` marks old was not traced. The chained ``make signoff`` has
+therefore not run end to end.
+
+Project checks on revision 1.1
+------------------------------
+
+Each check ran on the copy's final database or netlist with the commands of its make rule::
+
+    floorplan: die 196.20 x 147.15 um, utilization 52.0% synthesized, 56.3% final, 94.0% with fill, 1022 of 3066 M7 tracks reserved, 7854 scan flops on 16 chains of 490 491, 20 flops off the chains, SLVT 21.8% of 86974 cells
+    CHECK PASS
+    SCAN_SHIFT PASS chain lengths 491 491 491 491 491 491 491 491 491 491 491 491 491 491 490 490, 7854 scan flops, 587 cycles in 58 s
+    regfile: 7309 cells, 1076.3 um2 and 0.0 um2 of macros, worst read slack 61.8 ps on walker 0 (propagated clocks, extracted), longest read net 69.3 um of 244.9 um
+    RESET_X PASS: chain tile, 13059 samples, outputs known from 4 hclk cycles after the first reset, 10 solution beats, 5 final
+    rerouted: 6_final against the start, 92 nets rerouted, 71 new, 15 removed
+
+The floorplan check compared the chain order with the listing of the 1.0.1 final database and found
+it equal. The timing-view check passed at SS and FF, with ``ahb_hresp`` now carried::
+
+    ahb_hresp      clk-to-q max               198.26     197.91    -0.34  ok
+    ahb_hresp      clk-to-q min               102.59     102.23    -0.36  ok
+
+The clock report puts the ``hclk`` port registers, the new flop among them, within 7.7 ps of each
+other at SS.
