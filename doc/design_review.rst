@@ -230,9 +230,9 @@ yet in place is marked pending.
      - One response flop drives ``ahb_hresp``. It is cleared asynchronously by ``hresetn`` like
        ``ahb_hreadyout`` and stays off the chains like the other asynchronously cleared port flops,
        so 20 flops are off the chains and the 16 chains are not touched.
-     - Pending: the floorplan check's chain count (16 chains of 490 and 491, unchanged) and the scan
-       shift simulation on the revision 1.1 database and netlist, and the frozen check of the
-       revision 1.1 sign-off run with the clock tree kept
+     - The floorplan check on the revision 1.1 database (16 chains of 490 and 491 in the order of
+       release 1.0.1, 20 flops off the chains) and the scan shift simulation of its netlist, both
+       passed in run E1, and the frozen check of E1's sign-off run with the clock tree kept, passed
    * - DR-14
      - In release 1.0 ``ahb_hresp`` is constant, so it has no port buffer and a tie cell drives the
        pin. The copied cone brings no port buffer and the post-route rounds add none, so the new
@@ -240,9 +240,9 @@ yet in place is marked pending.
      - serious
      - The ECO inserts a port buffer at ``ahb_hresp`` of the master that buffers ``ahb_hreadyout``,
        counted in the added cells.
-     - Pending: ``make eco1-check-functional`` (the port buffer's master and its start at the new
+     - ``make eco1-check-functional`` (the port buffer's master and its start at the new
        register), the electrical check of the revision 1.1 sign-off run, and the timing-view check
-       on ``ahb_hresp``
+       on ``ahb_hresp``, all passed in run E1
    * - DR-15
      - Goals on ``cells_added`` and ``nets_rerouted`` taken from the patch alone fail on a sound
        layout. The post-route rounds added 13 buffers and a swap in run R1 and 19 buffers and five
@@ -252,7 +252,8 @@ yet in place is marked pending.
        derived from the release runs and written in the specification before the ECO runs. The
        rounds' buffers and swaps are listed from the stage's change report, and what the router
        changes is bounded by the goal and listed by ``make eco1-rerouted``.
-     - Pending: goals and frozen check of the revision 1.1 sign-off run
+     - Goals and frozen check of the revision 1.1 sign-off run, passed in run E1, and the change
+       list of ``make eco1-rerouted``
    * - DR-16
      - ``hresetn`` falls in the first cycle of an ERROR. ``ahb_hreadyout`` rises at once, but a
        synchronously reset response flop keeps ``ahb_hresp`` high to the next edge, or through the

@@ -178,3 +178,92 @@ it equal. The timing-view check passed at SS and FF, with ``ahb_hresp`` now carr
 
 The clock report puts the ``hclk`` port registers, the new flop among them, within 7.7 ps of each
 other at SS.
+
+Sign-off of revision 1.1
+------------------------
+
+``signoff run signoff/kielder_sptrsv_eco1.toml -j 10 --record`` on the copy's build took 30.0 min and
+11.0 GB, and compared the lock, since the checkout lies beside the locked limits. From the tail of
+``build/signoff_eco1.log``::
+
+    PASS  frozen       7 of 7 items passed, 514 s
+            note: placement: frozen.except allows 16 changes
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  mutants      2 of 2 items passed, 1783 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: bench_updates_per_kcycle=2805 synth_cells=74789 die_area_um2=28871 core_area_um2=28131 cell_area_um2=10914 wire_length_um=5.992e+05 power_mw=74.096 period_ns=1.25 setup_slack_ns=0.007718 hold_slack_ns=0.009276 timed_endpoints=33250 exceptions=10 excepted_endpoints=288 max_delays_ns=1.75
+    SIGNOFF PASS kielder_sptrsv_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The change against its bounds, from the run's ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - E1
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_added``
+     - 112
+     - 72
+   * - ``cells_removed``
+     - 16
+     - 16
+   * - ``cells_resized``
+     - ..
+     - 0
+   * - ``nets_rerouted``
+     - 385
+     - 177
+
+Against R2, the release run of 1.0.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R2 (1.0.1)
+     - E1 (1.1)
+   * - Setup at SS (ps)
+     - +7.7
+     - +7.7
+   * - Hold at FF (ps)
+     - +8.7
+     - +9.3
+   * - Cells after placement
+     - 86,918
+     - 86,974
+   * - Cell area (um2)
+     - 10,909
+     - 10,914
+   * - Wire length (um)
+     - 598,769
+     - 599,195
+   * - Power (mW)
+     - 74.094
+     - 74.096
+   * - Flops off the chains
+     - 19
+     - 20
+
+DRC coverage of the change
+--------------------------
+
+The deck of the sign-off run drew 60 of the die's 300 windows. ``tests/drc_coverage.py`` places the
+72 added cells against those windows (``make eco1-drc-coverage``)::
+
+    drc coverage: build/signoff/kielder_sptrsv_eco1/drc, 60 windows, 60 with cells
+    drc coverage: 19 of 72 added or swapped cells inside the drawn windows
+
+The 53 other cells were not seen by that draw.
+
+What did not run
+----------------
+
+- The sign-off run of release 1.0.1 on this build (its GDS is R2's, which R2 signed off).
+- ``make signoff`` from end to end, and so the chain of both parts in one command.
+- ``signoff run --release`` on either configuration, and ``make handoff`` for revision 1.1.
+- A build from a fresh clone: E1 ran in the main checkout, so it is no release run.
