@@ -198,10 +198,19 @@ rerouted. `make signoff` now rebuilds 1.0.1, signs it off, checks that its GDS h
 1.0.1 hand-off, applies the ECO (`make eco1-layout`) and signs off revision 1.1 with the checks of
 1.0.1 on its database (`make eco1-signoff`).
 
-The first ECO run, E1 in [runs/eco_run_1.rst](runs/eco_run_1.rst), rebuilt 1.0.1 with the hand-off's
-GDS hash and made the functional change (72 cells added, 16 removed, 135 nets to route again). Its
-routing and post-route rounds, the 1.1 sign-off run and the release build of 1.1 have not finished,
-so revision 1.1 is not signed off and nothing of it is released.
+The first ECO run, E1 in [runs/eco_run_1.rst](runs/eco_run_1.rst), ran in the main checkout on
+commit 044bf87's flow. It rebuilt 1.0.1 with the hand-off's GDS hash, made the functional change (72
+cells added, 16 removed), routed it, and passed the post-route stage with no repair. Its sign-off
+run of revision 1.1 gave SIGNOFF PASS (29 passed, lock compared), with the frozen table kept and
+every goal met: 72 cells added, 16 removed, none moved and 177 nets rerouted. Setup at SS has +7.7 ps
+and hold at FF +9.3 ps. The project's checks on revision 1.1 passed (16 chains unchanged, 20 flops
+off the chains, scan shift, register file, timing views, four-state reset). The DRC windows of that
+run hold 19 of the 72 added cells, and further draws are open.
+
+Revision 1.1 is not released. Still open: a `make signoff` of the release commit from a fresh clone
+(E1's chained run was broken by a make fault, recorded there, and finished by hand), `signoff run
+--release` on both configurations, `make handoff` for 1.1, and the DRC draws that cover the rest of
+the added cells.
 
 ## RTL freeze
 
