@@ -198,8 +198,8 @@ rerouted. `make signoff` now rebuilds 1.0.1, signs it off, checks that its GDS h
 1.0.1 hand-off, applies the ECO (`make eco1-layout`) and signs off revision 1.1 with the checks of
 1.0.1 on its database (`make eco1-signoff`).
 
-The first ECO run, E1 in [runs/eco_run_1.rst](runs/eco_run_1.rst), ran in the main checkout on
-commit 044bf87's flow. It rebuilt 1.0.1 with the hand-off's GDS hash, made the functional change (72
+The first ECO run, E1 in [runs/eco_run_1.rst](runs/eco_run_1.rst), ran in the main checkout, from
+commit 1932749 to a59f7eb, whose flow files are those of this commit. It rebuilt 1.0.1 with the hand-off's GDS hash, made the functional change (72
 cells added, 16 removed), routed it, and passed the post-route stage with no repair. Its sign-off
 run of revision 1.1 gave SIGNOFF PASS (29 passed, lock compared), with the frozen table kept and
 every goal met: 72 cells added, 16 removed, none moved and 177 nets rerouted. Setup at SS has +7.7 ps
