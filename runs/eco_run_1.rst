@@ -154,9 +154,13 @@ rewritten its databases, each of the size it had before, while the final databas
 left as they were.
 Commit a59f7eb reverts bb96d8f, the copy's netlist was synthesized again from the patched RTL (same
 size, 68,979,684 bytes), and the sign-off run and checks below were started by hand with the
-commands of ``eco/eco1_signoff.mk``, so that make did not walk the chain again. Why make considers
-``1_synth.v`` below a target that ``-o`` marks old was not traced. The chained ``make signoff`` has
-therefore not run end to end.
+commands of ``eco/eco1_signoff.mk``, so that make did not walk the chain again. Make's debug output shows the cause: ``-o`` keeps make from remaking the routed database, but make
+still walks that database's stage chain, whose intermediate databases the copy's folder lacks, down
+to ``1_synth.v``. With bb96d8f that file fell to the Makefile's own synthesis rule, with the release
+1.0 RTL and a key of its own that did not match, so it was remade. After the revert the copy's rule,
+with the key of ``make eco1-synth``, serves it again. Because the netlist was synthesized again by
+hand, the next make of the copy's build will run the ECO again from the functional stage. The chained
+``make signoff`` has therefore not run end to end.
 
 Project checks on revision 1.1
 ------------------------------
