@@ -262,12 +262,19 @@ The deck of the sign-off run drew 60 of the die's 300 windows. ``tests/drc_cover
     drc coverage: build/signoff/kielder_sptrsv_eco1/drc, 60 windows, 60 with cells
     drc coverage: 19 of 72 added or swapped cells inside the drawn windows
 
-The 53 other cells were not seen by that draw.
+Two further draws (``make eco1-drc-seed-1`` and ``-2``, each ``signoff run --only drc --seed N``)
+passed with no marker beyond the stock rules, and the three draws together hold 61 of the 72 cells::
+
+    drc coverage: 61 of 72 added or swapped cells inside the drawn windows
+
+The 11 cells left unseen are listed in ``reports/drc_coverage.txt`` of the copy's build, and the DRC
+deck has not checked them.
 
 What did not run
 ----------------
 
 - The sign-off run of release 1.0.1 on this build (its GDS is R2's, which R2 signed off).
 - ``make signoff`` from end to end, and so the chain of both parts in one command.
+- DRC draws that cover the last 11 added cells.
 - ``signoff run --release`` on either configuration, and ``make handoff`` for revision 1.1.
 - A build from a fresh clone: E1 ran in the main checkout, so it is no release run.
