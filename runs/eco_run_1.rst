@@ -267,14 +267,15 @@ passed with no marker beyond the stock rules, and the three draws together hold 
 
     drc coverage: 61 of 72 added or swapped cells inside the drawn windows
 
-The 11 cells left unseen are listed in ``reports/drc_coverage.txt`` of the copy's build, and the DRC
-deck has not checked them.
+Seeds 3 and 4 passed too and added one cell, 62 of 72 in all. The 10 cells left unseen
+(``eco1_cell_2``, ``_5``, ``_15``, ``_37``, ``_38``, ``_39``, ``_55``, ``_57``, ``_59`` and ``_60``)
+lie in windows that five draws missed, and the DRC deck has not checked them.
 
 What did not run
 ----------------
 
 - The sign-off run of release 1.0.1 on this build (its GDS is R2's, which R2 signed off).
 - ``make signoff`` from end to end, and so the chain of both parts in one command.
-- DRC draws that cover the last 11 added cells.
+- DRC draws that cover the last 10 added cells.
 - ``signoff run --release`` on either configuration, and ``make handoff`` for revision 1.1.
 - A build from a fresh clone: E1 ran in the main checkout, so it is no release run.

@@ -205,7 +205,7 @@ run of revision 1.1 gave SIGNOFF PASS (29 passed, lock compared), with the froze
 every goal met: 72 cells added, 16 removed, none moved and 177 nets rerouted. Setup at SS has +7.7 ps
 and hold at FF +9.3 ps. The project's checks on revision 1.1 passed (16 chains unchanged, 20 flops
 off the chains, scan shift, register file, timing views, four-state reset). The DRC windows of that
-run and of two further draws hold 61 of the 72 added cells, and 11 have not been checked.
+run and of four further draws hold 62 of the 72 added cells, and 10 have not been checked.
 
 Revision 1.1 is not released. Still open: a `make signoff` of the release commit from a fresh clone
 (E1's chained run was broken by a make fault, recorded there, and finished by hand), `signoff run
