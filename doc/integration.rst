@@ -388,8 +388,8 @@ so the top level needs no crossing logic of its own for the block.
 
 In functional operation the two clocks may come from one source or from separate ones, at any
 phase, each at most at its functional frequency. The block holds each path between the domains
-within one ``core_clk`` period (1.25 ns). A change in the core reaches AHB reads within 24 ``hclk``
-cycles at the functional frequencies. In shift mode both clocks must come from one tester
+within one ``core_clk`` period (1.25 ns). A change in the core reaches AHB reads within the snapshot
+latency that the interface description gives (section "Registers"). In shift mode both clocks must come from one tester
 clock, in phase (see "Scan").
 
 

@@ -240,19 +240,23 @@ Kind        Slot         Fields
 2'b11       Malformed    None
 =========== ============ ============================================================
 
+Bits outside the listed fields are ignored.
+
 The column slots follow these rules.
 
 - Each column j from 0 to rows - 1 has one column slot, in increasing order without gaps, even when
   its length is zero.
 - Exactly n nonzero slots follow a column slot of length n, each with j < i < rows, in any row
-  order.
+  order. A row may appear more than once in a column. Each slot is one update and counts in d(i).
 - The nonzero slots of the tile number nnz in total.
 - Pads fill the rest of the final beat.
 
 ``mat_tready`` is low in reset, while the engine is disabled and idle, and from the last beat of a
 tile until its final solution beat is accepted. The loader may also hold it low in any cycle of a
-load. In IDLE with ``CTRL.ENABLE`` set, the loader takes a beat with ``mat_tuser`` as a header and
-drops any other beat.
+load, and for two cycles after each beat with ``mat_tlast``. In IDLE with ``CTRL.ENABLE`` set, the
+loader takes a beat with ``mat_tuser`` as a header and drops any other beat. A beat accepted in the
+cycle in which ENABLE falls waits in the input register, and a header so held starts its tile, with
+BUSY and TILE, only when ENABLE is set again.
 
 
 Solution stream
@@ -268,6 +272,8 @@ Bits        Pair
 [62:41]     zero
 [63]        valid
 =========== ====================================
+
+A pair without its valid bit is all zero.
 
 Valid pairs are contiguous from pair 0. Each beat before the final one of a tile carries four valid
 pairs. The final beat carries ``sol_tlast``, and each tile, a rejected one included, ends with
@@ -309,11 +315,12 @@ in the address phase from ``ahb_haddr[11:2]`` and ``ahb_hwrite`` alone.
      - ERROR, no other effect
      - 2
 
-An ERROR response takes two cycles, as AHB-Lite defines it. In the first, ``ahb_hresp`` is high and
-``ahb_hreadyout`` low, and in the second both are high. ``ahb_hresp`` is low in every other cycle.
-For a read the first ERROR cycle takes the place of the wait state, and ``ahb_hrdata`` is not
-specified. The master may change the next address phase in the first ERROR cycle, or cancel it by
-driving IDLE, because the next transfer is taken only on an edge with ``ahb_hready`` high.
+The data of a read are those of the edge that ends its wait state. An ERROR response takes two
+cycles, as AHB-Lite defines it. In the first, ``ahb_hresp`` is high and ``ahb_hreadyout`` low, and
+in the second both are high. ``ahb_hresp`` is low in every other cycle. For a read the first ERROR
+cycle takes the place of the wait state, and ``ahb_hrdata`` is not specified. The master may change
+the next address phase in the first ERROR cycle, or cancel it by driving IDLE, because the next
+transfer is taken only on an edge with ``ahb_hready`` high.
 
 Releases 1.0 and 1.0.1 answer every transfer with OKAY, and their ``ahb_hresp`` is tied low. In
 them a write to a read-only register or to an unmapped word is dropped without a wait state, a read
@@ -376,6 +383,8 @@ tells the revisions apart by the version field of ID.
      - 0x00000000
      - Tiles ended, accepted or rejected, since CLEAR_COUNTERS, 32 bits
 
+Bits not listed read 0.
+
 The STATUS fields have the following meaning.
 
 .. list-table::
@@ -397,15 +406,26 @@ The STATUS fields have the following meaning.
        included
    * - 3
      - CORE_RESET_SEEN
-     - Set in each cycle in which CORE_IN_RESET is 1, cleared by a write of 1 or a fabric reset
+     - Set in each cycle in which CORE_IN_RESET is 1, cleared by a write of 1 or a fabric reset. A
+       fabric reset holds it at 0 until the register logic leaves reset, so a core reset that ends
+       before then is not recorded.
    * - 6:4
      - EVENT_PENDING
-     - High while the request of that event or its synchronized acknowledge is high
+     - High while the request of that event or its synchronized acknowledge is high. Clears at most
+       6 ``core_clk`` plus 5 ``hclk`` periods after the write (8 ``hclk`` cycles at the functional
+       frequencies). After a fabric reset it reads 1 until the acknowledge of a handshake that the
+       reset cut has fallen.
 
 BUSY, SOLVING, ERROR, TILE, SOLVE_CYCLES, UPDATES and TILES are core values. They reach ``hclk`` as
 snapshots under a handshake that repeats continuously, and a read returns the latest snapshot
-without waiting. With both clocks running, a change in the core is visible to reads at most 24
-``hclk`` cycles after it occurs. A core reset returns these values to zero, and a fabric reset
+without waiting. With both clocks running, a change in the core is visible to reads at most 7
+``core_clk`` periods plus 10 ``hclk`` periods after the core cycle that makes it, which is under 14
+``hclk`` cycles at the functional frequencies. The handshake takes 6 ``core_clk`` and 10 ``hclk``
+periods of that, three edges of the receiving clock at each of its four crossings and the ``hclk``
+edge that loads the read data, and the counters take one ``core_clk`` period more, because they
+register their inputs before they add. This bound and that of EVENT_PENDING take each synchronizer
+to sample a change on the first edge after it. A synchronizer whose first stage resolves one cycle
+late adds one period of its own clock. A core reset returns these values to zero, and a fabric reset
 clears the shadow copies until the next snapshot arrives.
 
 A write of 1 to an EVENT bit raises that event when its EVENT_PENDING bit is clear. The event takes
@@ -494,10 +514,11 @@ waits for the next beat with ``mat_tuser``. A header found by HEADER_INSIDE is d
 up to the next ``mat_tlast``.
 
 An abort in the solve clears the solve pipeline, drops the pairs not yet packed into a beat, and
-emits one beat with ``sol_tlast`` and no valid pair after the beats already queued. An abort that
-reaches the solve in its final cycle, in which the final beat is queued, has no effect, and the tile
-ends with its own final beat and error code. An abort in IDLE, in FINISH, or during the drain of a
-rejected tile has no effect beyond completing its handshake either.
+emits one beat with ``sol_tlast`` and no valid pair after the beats already queued. The beat that
+the packer would offer in the cycle in which the abort reaches the solve is dropped with its pairs.
+An abort that reaches the solve in its final cycle, in which the final beat is queued, has no
+effect, and the tile ends with its own final beat and error code. An abort in IDLE, in FINISH, or
+during the drain of a rejected tile has no effect beyond completing its handshake either.
 
 ERROR keeps the first code and ignores later ones. When one beat holds several faults, the code is
 chosen in the following order.

@@ -999,7 +999,12 @@ Throughput
 Throughput is counted from the edge on which the matrix beat with ``mat_tlast`` is accepted, which
 ends cycle A, to the edge on which the last solution beat is accepted, with ``sol_tready`` high. The
 testbench prints ``FIGURE updates_per_kcycle N`` with N = floor(1000 x updates / cycles), and the
-goal is at least 2,600 on the workload tile of 512 rows and 2,048 nonzeros.
+goal is at least 2,600 on the workload tile of 512 rows and 2,048 nonzeros. The workload tile has
+2,048 distinct nonzeros (i, j), with i drawn uniformly from 88 to 511 and j from max(0, i - 256) to
+i - 88, so that every row depends only on rows 88 to 256 before it. The figures in this section are
+those of the tile that the case generator draws with seed 1. The goal applies at LANES = 4 and 5. At
+3 lanes the reference model gives 2,359 on that tile (runs record, "Reference model throughput at 3,
+4 and 5 lanes").
 
 The count has three parts. The loader's tail takes S - A = 2 + ceil(k/2) cycles (see "Operation"),
 the solve runs from S to the cycle F in which the final beat is offered, and the final beat, loaded

@@ -42,7 +42,7 @@ carries this README.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput on the workload tile | at least 2,600 updates per 1,000 cycles (2.6 a cycle) | 2,805 | bench run `workload`, `make ci`, R2 |
+| Throughput on the workload tile, from the accepted last matrix beat to the accepted last solution beat | at least 2,600 updates per 1,000 cycles (2.6 a cycle) | 2,805 | bench run `workload`, `make ci`, R2 |
 | Model throughput at 4 lanes | at least 2,800 | 2,805 (730 cycles) | [runs/model_lanes.rst](runs/model_lanes.rst) |
 | RTL cycles against the model | every update, solution and beat | equal on all 12 cases | `make cycles`, R2 |
 | Core clock 800 MHz at SS, setup | met | +7.7 ps worst slack (R1 +7.5 ps, C1 -21.2 ps on 1 endpoint, F1 -36.8 ps on 139) | R2 sign-off |
