@@ -207,9 +207,20 @@ and hold at FF +9.3 ps. The project's checks on revision 1.1 passed (16 chains u
 off the chains, scan shift, register file, timing views, four-state reset). The DRC windows of that
 run and of four further draws hold 62 of the 72 added cells, and 10 have not been checked.
 
-Revision 1.1 is not released. Still open: a `make signoff` of the release commit from a fresh clone
-(E1's chained run was broken by a make fault, recorded there, and finished by hand), `signoff run
---release` on both configurations, `make handoff` for 1.1, and the DRC draws that cover the rest of
+The release build, run R3 in [runs/release_run_3.rst](runs/release_run_3.rst), ran one `make
+signoff` of commit e048b03 from a fresh clone beside the locked limits on an empty build folder, on
+a host of family 25. Release 1.0.1 came out with the hand-off's GDS hash and R2's figures, and its
+`signoff run` and `signoff run --release` gave SIGNOFF PASS. The ECO gave E1's change and sign-off
+figures to the last digit, with GDS sha256 `893a6bb3385687eb6061827520b461f492a16bc5e11c83ff2d740a76cf9c855e`, and
+`signoff run --release` of revision 1.1, on a build that nothing else was writing, gave `SIGNOFF
+PASS kielder_sptrsv_eco1: 30 passed` with the lock and the record compared. All of revision 1.1's
+checks passed, four of them run by hand.
+
+Revision 1.1 is not released. `make signoff` ended with status 2: the checks of revision 1.1 run as
+parallel makes of the copy's results folder, and these synthesized the copy again and rebuilt its
+later stages beside the sign-off run, because the copy's netlist also depends on the Makefile's own
+key for it there (R3's record gives the evidence). Still open: that fault, a `make signoff` of the
+fixed commit that ends with status 0, `make eco1-handoff`, and the DRC draws that cover the rest of
 the added cells.
 
 ## RTL freeze
