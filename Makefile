@@ -16,6 +16,8 @@ RESULTS := $(BUILD)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 KEYS := $(BUILD)/keys
+# the build of revision 1.1, an ECO on the final database of release 1.0.1 (eco/)
+ECO1_BUILD := build/eco1
 export DESIGN RESULTS REPORTS LOGS THREADS RTL_FILES SYNTH_ABC SYNTH_ARGS SYNTH_PERIOD_PS
 
 # each tool session appends its wall time in seconds, its peak memory in KB and its command to the
@@ -52,8 +54,13 @@ $(KEYS)/%.key: FORCE
 $(REPORTS) $(LOGS):
 	mkdir -p $@
 
+# the copy of revision 1.1 is synthesized from its patched RTL by its own rule (eco/eco1.mk). Make keeps
+# the prerequisites of every rule for a file, so this rule's key would also stand before the copy's
+# netlist, and each make of the copy's folder that wrote that key would synthesize the copy again
+ifneq ($(abspath $(RESULTS)),$(abspath $(ECO1_BUILD)/$(DESIGN)))
 $(RESULTS)/1_synth.v: $(call key,1_synth,$(RTL_FILES) flow/synth.tcl,SYNTH_ABC SYNTH_ARGS SYNTH_PERIOD_PS) | $(REPORTS) $(LOGS)
 	$(RESOURCES) yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+endif
 
 # database, database read, log, script and its other inputs
 define stage

@@ -1,5 +1,4 @@
 # revision 1.1: the frozen RTL and bench, patched in a copy, and the copy's synthesis
-ECO1_BUILD := build/eco1
 ECO1_SOURCE := $(ECO1_BUILD)/src
 ECO1_RESULTS := $(ECO1_BUILD)/$(DESIGN)
 ECO1_REPORTS := $(ECO1_RESULTS)/reports
