@@ -176,15 +176,18 @@ stages again. The top make's ``eco1-check-functional`` found the copy's netlist 
 routed database and started the ECO routing again beside the sign-off run; that session was killed
 with status 137 at 6.0 min and 25.8 GB, which left the routed database as it was.
 
-The resource log and the dates of the build point to one cause, which was not yet proved by a test.
-In a make of the copy's folder, the copy's ``1_synth.v`` has two rules: the Makefile's and that of
-``eco/eco1.mk``. Make takes the second rule's recipe but keeps the prerequisites of both, so the
-netlist also depends on the Makefile's own key for it in the copy's folder
-(``build/eco1/kielder_sptrsv/keys/1_synth.key``). That key was first written at 10:20, by the make
-of the final stage and views, 51 minutes after the netlist. From then on every make of the copy's
-folder found the netlist older than one of its prerequisites and synthesized it again, and the
-parallel makes did so at once. Why they also rebuilt the copy itself, whose key and files were in
-order at that time, was not traced.
+The cause of the second synthesis was then shown on R3's build. In a make of the copy's folder the
+copy's ``1_synth.v`` has two rules, the Makefile's and that of ``eco/eco1.mk``. Make takes the second
+rule's recipe but keeps the prerequisites of both, so the netlist also depended on the Makefile's own
+key for it in the copy's folder (``build/eco1/kielder_sptrsv/keys/1_synth.key``). That key was first
+written at 10:20, by the make of the final stage and views, 51 minutes after the netlist, and from
+then on every make of the copy's folder found the netlist older than one of its prerequisites. With
+that key's date set later by hand, ``make --debug=b BUILD=build/eco1/kielder_sptrsv -o
+build/eco1/kielder_sptrsv/5_2_route.odb build/eco1/kielder_sptrsv/1_synth.v`` listed the key among
+the netlist's prerequisites and synthesized the copy again (same hash, e98169e3). Commit 3a9e564
+leaves the Makefile's synthesis rule out of a make of the copy's folder; the same command on the same
+build, with the key's date set later again, then found the netlist up to date. Why the parallel makes
+also rebuilt the copy itself, whose key and files were in order at that time, was not traced.
 
 In E1 the same rules were run one at a time by hand, after the fault recorded there, so the
 parallel sub-makes had not run before R3.
@@ -305,7 +308,7 @@ Not done in R3
 --------------
 
 - ``make signoff`` did not end with status 0, because of the make fault above, so revision 1.1 has
-  no release build and is not tagged.
+  no release build and is not tagged. The chained run has not yet been made on commit 3a9e564.
 - ``make eco1-handoff`` was not run, since a make of the copy's folder would have synthesized the
   copy again after the fault. Revision 1.1 has no hand-off set.
 - The SPEF of the 1.0.1 hand-off differs from R2's in hash; the cause was not read.

@@ -219,9 +219,10 @@ checks passed, four of them run by hand.
 Revision 1.1 is not released. `make signoff` ended with status 2: the checks of revision 1.1 run as
 parallel makes of the copy's results folder, and these synthesized the copy again and rebuilt its
 later stages beside the sign-off run, because the copy's netlist also depends on the Makefile's own
-key for it there (R3's record gives the evidence). Still open: that fault, a `make signoff` of the
-fixed commit that ends with status 0, `make eco1-handoff`, and the DRC draws that cover the rest of
-the added cells.
+key for it there, as R3's record shows; this commit's Makefile leaves its own synthesis rule out of a
+make of the copy's folder. Still open: a `make signoff` with that fix that ends with status 0, why
+the parallel makes also rebuilt the copy's sources, `make eco1-handoff`, and the DRC draws that cover
+the rest of the added cells.
 
 ## RTL freeze
 
