@@ -294,15 +294,17 @@ DRC windows of revision 1.1
 ---------------------------
 
 The DRC windows of R3's sign-off runs are the default draw, the same 60 windows as E1's, which with
-E1's seeds 1 to 4 held 62 of the 72 added cells. Seeds 5 and 6 were drawn on R3's GDS, each at 5
-threads beside the other, and passed (``make eco1-drc-seed-N``)::
+E1's seeds 1 to 4 held 62 of the 72 added cells. Seeds 5 to 9 were drawn on R3's GDS
+(``make eco1-drc-seed-N THREADS=5``, two and then three beside each other, 11 to 12 min each), and
+each passed. ``make eco1-drc-coverage ECO1_DRC_SEEDS="5 6 7 8 9"``, which exits 1 while any cell is
+unseen, gave::
 
-    drc coverage: 60 of 72 added or swapped cells inside the drawn windows
+    drc coverage: 62 of 72 added or swapped cells inside the drawn windows
 
-That is for the default draw and seeds 5 and 6 (``make eco1-drc-coverage ECO1_DRC_SEEDS="5 6"``, which
-exits 1 while any cell is unseen). They hold no cell that E1's draws had missed, so the ten cells
-``eco1_cell_2``, ``_5``, ``_15``, ``_37``, ``_38``, ``_39``, ``_55``, ``_57``, ``_59`` and ``_60``
-are still outside every window drawn on revision 1.1.
+These draws hold no cell that E1's draws had missed. The ten cells ``eco1_cell_2``, ``_5``,
+``_15``, ``_37``, ``_38``, ``_39``, ``_55``, ``_57``, ``_59`` and ``_60`` stayed outside every one of
+the nine draws made on revision 1.1 (about 13% likely for one window if each draw took 60 of the
+300 windows at random). Whether the draw can reach their windows at all was not read.
 
 Not done in R3
 --------------
