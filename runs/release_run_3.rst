@@ -293,8 +293,8 @@ Against R2 and E1
 DRC windows of revision 1.1
 ---------------------------
 
-The DRC windows of R3's sign-off runs are the default draw, the same 60 windows as E1's, which with
-E1's seeds 1 to 4 held 62 of the 72 added cells. Seeds 5 to 9 were drawn on R3's GDS
+The DRC windows of R3's sign-off runs are the default draw. They hold 19 of the 72 added cells, as
+E1's did, and E1's default draw and seeds 1 to 4 held 62. Seeds 5 to 9 were drawn on R3's GDS
 (``make eco1-drc-seed-N THREADS=5``, two and then three beside each other, 11 to 12 min each), and
 each passed. ``make eco1-drc-coverage ECO1_DRC_SEEDS="5 6 7 8 9"``, which exits 1 while any cell is
 unseen, gave::
