@@ -386,11 +386,11 @@ and handshakes listed in the specification (section "Clock-domain crossings"). E
 one clock, and the ports of one clock reach the logic of the other only through those synchronizers,
 so the top level needs no crossing logic of its own for the block.
 
-In functional operation the two clocks may come from one source or from separate ones, at any
-phase, each at most at its functional frequency. The block holds each path between the domains
-within one ``core_clk`` period (1.25 ns). A change in the core reaches AHB reads within the snapshot
-latency that the interface description gives (section "Registers"). In shift mode both clocks must come from one tester
-clock, in phase (see "Scan").
+In functional operation the two clocks may come from one source or from separate ones, at any phase,
+each at most at its functional frequency. The block holds each path between the domains within one
+``core_clk`` period (1.25 ns). A change in the core reaches AHB reads within the snapshot latency
+that the interface description gives (section "Registers"). In shift mode both clocks must come from
+one tester clock, in phase (see "Scan").
 
 
 Routing and power

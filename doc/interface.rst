@@ -418,15 +418,28 @@ The STATUS fields have the following meaning.
 
 BUSY, SOLVING, ERROR, TILE, SOLVE_CYCLES, UPDATES and TILES are core values. They reach ``hclk`` as
 snapshots under a handshake that repeats continuously, and a read returns the latest snapshot
-without waiting. With both clocks running, a change in the core is visible to reads at most 7
-``core_clk`` periods plus 10 ``hclk`` periods after the core cycle that makes it, which is under 14
-``hclk`` cycles at the functional frequencies. The handshake takes 6 ``core_clk`` and 10 ``hclk``
-periods of that, three edges of the receiving clock at each of its four crossings and the ``hclk``
-edge that loads the read data, and the counters take one ``core_clk`` period more, because they
-register their inputs before they add. This bound and that of EVENT_PENDING take each synchronizer
-to sample a change on the first edge after it. A synchronizer whose first stage resolves one cycle
-late adds one period of its own clock. A core reset returns these values to zero, and a fabric reset
-clears the shadow copies until the next snapshot arrives.
+without waiting. With both clocks running, a change in a core value is visible to reads at most 8
+``core_clk`` periods plus 10 ``hclk`` periods after the ``core_clk`` edge that makes it, which is 14
+``hclk`` cycles at the functional frequencies. This is the snapshot latency. The edge that makes a
+change is the one that accepts the final solution beat, for TILES and for BUSY falling; the one that
+ends the cycle in which the loader takes the header beat (the cycle after its acceptance when the
+loader is idle and ENABLE is set), for BUSY rising and for TILE; the one that ends the cycle in
+which the loader takes the faulty beat or slot pair, or an abort reaches it, or in which the solve
+finds the fault, for ERROR; the one that starts cycle S or ends the cycle that queues the final
+beat, for SOLVING; and the one that ends the counted cycle or the cycle of the update, for
+SOLVE_CYCLES and UPDATES. The register that the snapshot samples changes on that edge for BUSY
+rising, SOLVING and an error of the solve. It changes one ``core_clk`` edge later for BUSY falling,
+because the loader leaves its wait on the edge after the output stage's tile-end flag is set; for
+TILE and an error of the loader, because the loader's header and error flags are registered again in
+the register logic; and for SOLVE_CYCLES and UPDATES, because the counters register their inputs
+before they add. For TILES it changes two edges later, because the output stage registers the final
+handshake into its tile-end flag on the accepting edge and the counter registers that flag again
+before it adds. From the edge on which that register changes, the handshake takes at most 6
+``core_clk`` and 10 ``hclk`` periods: three edges of the receiving clock at each of its four
+crossings, and the ``hclk`` edge that loads the read data. These bounds and that of EVENT_PENDING
+take each synchronizer to sample a change on the first edge after it. A synchronizer whose first
+stage resolves one cycle late adds one period of its own clock. A core reset returns these values to
+zero, and a fabric reset clears the shadow copies until the next snapshot arrives.
 
 A write of 1 to an EVENT bit raises that event when its EVENT_PENDING bit is clear. The event takes
 effect once in the core, and EVENT_PENDING clears when its handshake is complete. ABORT ends a tile
