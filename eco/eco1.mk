@@ -23,6 +23,11 @@ eco1_key = $(eval $(ECO1_KEYS)/$(1).key: $(2))$(eval $(ECO1_KEYS)/$(1).key: KEY_
 $(ECO1_KEYS)/%.key: FORCE
 	+$(write_key)
 
+# the copy and its netlist are made only by a make of the main build. A make of the copy's results
+# folder, which the layout and the checks of revision 1.1 run, still walks the stage chain below the
+# routed database that it holds old (-o), down to the copy's netlist, and with these rules it would
+# patch and synthesize the copy again (run R4); there the netlist is an input without a rule.
+ifneq ($(abspath $(RESULTS)),$(abspath $(ECO1_RESULTS)))
 # patched copy
 # design.json goes into the copy before the patches, so that the bench patch can add its runs there.
 # patch runs without fuzz and fails on any hunk that does not apply, and the copy is only put in
@@ -48,6 +53,7 @@ $(ECO1_RESULTS)/1_synth.v: RTL_FILES := $(ECO1_RTL_FILES)
 $(ECO1_RESULTS)/1_synth.v: $(call eco1_key,1_synth,$(ECO1_RTL_FILES) flow/synth.tcl,SYNTH_ABC SYNTH_ARGS SYNTH_PERIOD_PS) \
     | $(ECO1_REPORTS) $(ECO1_LOGS)
 	$(RESOURCES) yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+endif
 
 # four-state reset simulation of the copy, with the ID of revision 1.1
 ECO1_ID ?= 4B530204
