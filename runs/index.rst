@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, with the stage it reached. Timing of the placement runs is setup
-and hold at SS in ``func`` with ideal clocks and placement parasitics; that of F1, C1, C2, R1, R2c, R2, E1 and R3 is
+and hold at SS in ``func`` with ideal clocks and placement parasitics; that of F1, C1, C2, R1, R2c, R2, E1, R3 and R4 is
 sign-off's, setup at SS and hold at FF on the extracted routes. Area is the die area with, in
 brackets, the standard-cell area including taps. Overflow and DRC counts exist only from global and
 detailed routing.
@@ -181,6 +181,17 @@ detailed routing.
      - 0
      - 28,871 (10,914)
      - Release build of revision 1.1
+   * - R4
+     - fcc930e with the revision 1.1 patch
+     - Chained ``make signoff`` from empty: 1.0.1 signed off, ``--release`` and hand-off of 1.0.1;
+       1.1 routed and finished twice, stopped before its sign-off run by the make fault
+     - +7.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 28,871 (10,909)
+     - Second release build of revision 1.1
 
 The model's throughput at 3, 4 and 5 lanes is recorded in "Reference model throughput at 3, 4 and 5
 lanes".

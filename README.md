@@ -216,13 +216,26 @@ figures to the last digit, with GDS sha256 `893a6bb3385687eb6061827520b461f492a1
 PASS kielder_sptrsv_eco1: 30 passed` with the lock and the record compared. All of revision 1.1's
 checks passed, four of them run by hand.
 
-Revision 1.1 is not released. `make signoff` ended with status 2: the checks of revision 1.1 run as
-parallel makes of the copy's results folder, and these synthesized the copy again and rebuilt its
-later stages beside the sign-off run, because the copy's netlist also depends on the Makefile's own
-key for it there, as R3's record shows; this commit's Makefile leaves its own synthesis rule out of a
-make of the copy's folder. Still open: a `make signoff` with that fix that ends with status 0, why
-the parallel makes also rebuilt the copy's sources, `make eco1-handoff`, and the DRC draws that cover
-the rest of the added cells.
+Revision 1.1 is not released. In R3 `make signoff` ended with status 2: the checks of revision 1.1
+run as makes of the copy's results folder, and these synthesized the copy again and rebuilt its later
+stages beside the sign-off run.
+
+The second release build, run R4 in [runs/release_run_4.rst](runs/release_run_4.rst), ran `make
+signoff` of commit 5ac696a from a fresh clone on an empty build folder, on a family-25 host. Release
+1.0.1 came out with the hand-off's GDS hash for the fourth time and R2's figures in every digit, its
+checks passed, and `signoff run --release` gave SIGNOFF PASS (29 passed, lock and record compared).
+`make handoff` gave every view with R2's hash except the SPEF, whose header holds the time of its
+extraction; a second extraction of the same database differed in that line only. In revision 1.1
+the ECO routed as before, but each make of the copy's folder after the first patched and synthesized
+the copy again, because such a make walks the stage chain below the routed database that it holds
+old with `-o`. Commit 6ef4270 keeps the copy's rules out of those makes, and in a second
+`make eco1-signoff` on the same build nothing touched the copy, the routed database and GDS came out
+with their earlier hashes, and the post-route stage had nothing to repair. But the second make of the
+copy's folder there again extracted the routed database and reran every later stage, so both makes
+were stopped before the sign-off run of revision 1.1. Still open: that second part of the fault
+(likely the same walk, through the Makefile's stage rules up to the routed database), a `make
+signoff` that ends with status 0, `signoff run --release` of revision 1.1 on such a build,
+`make eco1-handoff`, and the DRC draws that cover the last 10 of the 72 added cells.
 
 ## RTL freeze
 
